@@ -304,3 +304,39 @@ synchronous active-high resets of the two domains, and ``ring_rst_core`` is ``ri
    * - ``txd_filter``
      - ``txd_output``
      - at V: ``filtered_valid``, ``filtered_texel[128]``
+
+Bench figures and workload
+--------------------------
+
+The testbench prints two figures, which the sign-off compares with the specification's goals.
+
+- ``hit_latency_cycles`` is the largest accept-to-output latency of a conflict-free hit that was accepted with F, T
+  and S empty and saw ``quad_out_ready`` high throughout. Quads delayed by other quads or by backpressure are counted
+  separately and are not held to 11 cycles. The pipeline gives 9.
+- ``quads_per_cycle`` is quads returned over cycles, counted from the point where every group of the workload is
+  resident to the last quad. The workload stands for mip-mapped shading: one surface per quad, texel-to-pixel scale
+  log-uniform from 0.71 to 1.41 (the nearest mip level), rotation uniform from 0 to 90 degrees, and random sub-texel
+  offsets, with ``quad_out_ready`` held high.
+
+Expected throughput
+~~~~~~~~~~~~~~~~~~~
+
+A quad of this workload spans at most about three texels in each direction, so it is always one pass, and its cost is
+the number of bank cycles that its bank words need. We counted that from the bank mapping alone with
+``model/throughput_estimate.py`` (200,000 quads, seed 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank cycles
+     - share of quads
+   * - 1
+     - 84.1%
+   * - 2
+     - 15.9%
+   * - 3 or 4
+     - 0%
+
+The expected figure is therefore 1 / 1.159 = 0.863 quads a cycle, above the goal of 0.8, provided that S issues one
+bank cycle every cycle and never loses a cycle between passes. A second bank cycle comes from a footprint four texels
+wide, which the rotation and minification produce in one quad out of six.

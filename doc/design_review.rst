@@ -1,0 +1,100 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it and had only the requirements and the
+plan. They worked concrete cases through it and reported faults that they could show. Each row gives the failing
+case, its severity, the fix that the specification now carries, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Quads A and B both touch group G, not resident. A misses in S while B's lookup "G missing" waits in T. A's fill
+       writes G into one slot, then B fills G again into another, and a later lookup hits two slots. In a second form,
+       B's registered hit is evicted by A's victim choice and B reads the wrong group.
+     - high
+     - Every tag write makes the pass in T look up again one cycle later. Victims exclude the slots of the passes in S
+       and T.
+     - assertion in ``txd_tags`` that no two valid tags are equal; bench run ``test=evict`` (back-to-back quads entering
+       new groups, more groups than slots)
+   * - 2
+     - Pixels on two surfaces, or spread beyond one window, had no lookup for pixels 1 to 3 and left at edge 12, at a
+       quarter of the rate.
+     - high
+     - F forms the passes and each goes through T. A window conflict takes one pass per pixel; a window per pixel
+       would cost about 16,000 cells of comparators.
+     - bench run ``test=edges`` (mixed-surface and wide quads, bit-exact, latency and passes reported)
+   * - 3
+     - After an odd number of accesses ``rst_n`` cleared the core's toggle copy and the core replayed the last write.
+       A ``ring_rst_n`` during an open write cleared the held data and the core wrote 0 to register 0.
+     - high
+     - Each reset is synchronized into the other domain and returns both halves of the handshake to idle. The
+       handshake is four-phase, and the core side takes no request until it has seen ``request`` low after a reset.
+       The node answers refused while the core is in reset.
+     - bench runs ``test=core_reset`` and ``test=ring_reset`` (each reset alone in mid-access, then an access in the
+       first cycle after it ends)
+   * - 4
+     - A node in reset passed frames unchanged, so a write for node 5 was taken by node 6.
+     - high
+     - The frame path has no reset; in reset the node still decrements and answers refused to its own frames.
+     - bench run ``test=ring_reset`` (a modelled node after this one checks frames addressed past this node)
+   * - 5
+     - Pixels at (0,0), (4,0), (0,4) and (4,4) of one group need four words from bank 0.
+     - medium
+     - A pass takes up to four bank cycles, and the tap registers hold earlier texels until the quad completes.
+     - bench run ``test=conflicts`` (that footprint, bit-exact, four bank cycles checked)
+   * - 6
+     - ``rst_n`` alone in mid-traffic dropped a load on the through bus.
+     - medium
+     - The through bus has no reset and no clock gate.
+     - the through-bus check in every bench run, including ``test=core_reset``; ``scripts/check_through_bus.tcl`` on
+       the netlist
+   * - 7
+     - With eight output entries the credit loop had no slack, and one added stage cut the rate to 8/9.
+     - medium
+     - Twelve entries, derived in the specification from the credit loop and the two spare stages.
+     - bench runs ``test=hits`` (one quad a cycle with ready high) and ``test=backpressure``
+   * - 8
+     - A conflict-free hit behind a miss or a ready gap recorded 14 cycles, and throughput counted cold fills.
+     - medium
+     - The figures are defined in the specification: latency of hits into an empty front end with ready high,
+       throughput from full residency.
+     - the bench figures ``hit_latency_cycles`` and ``quads_per_cycle``
+   * - 9
+     - Six decoders ask for 1.5 blocks a cycle from banks that take one.
+     - medium
+     - ``NUM_DECODERS`` is chosen from 2 to 4 by trial synthesis, for this reason.
+     - fill time per group reported by bench run ``test=misses``
+   * - 10
+     - A registered ``quad_out_ready`` left the head valid one cycle after its transfer, so the shader took the quad
+       twice.
+     - medium
+     - Ready inputs drive the pop directly, in a small cone near their pins.
+     - bench protocol assertions on both valid/ready interfaces; placed timing of those paths
+   * - 11
+     - The throughput depended on a workload that the plan did not state.
+     - medium
+     - The workload is fixed, and the specification derives 0.863 quads a cycle from the bank mapping before the
+       bench measures it.
+     - bench run ``test=workload``
+   * - 12
+     - 60 ps of SRAM clock advance at SS is about 36 ps at FF, against 50 ps of SRAM hold and 8 ps of uncertainty.
+     - medium
+     - The advance is stated at both corners, and hold at the SRAM pins is judged at FF.
+     - sign-off hold at FF
+   * - 13
+     - The outer bank column's wires were to cross the inner column on M5, which runs vertically.
+     - low
+     - They cross on M6.
+     - the routed layout
+   * - 14
+     - The kit's model of the SRAM ORs a write into the old word, so a refill of a slot would mix two groups.
+     - low
+     - The project writes its own model of the macro, named as its model for simulation.
+     - bench run ``test=evict`` (slots refilled with other groups)
