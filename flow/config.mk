@@ -1,0 +1,50 @@
+export DESIGN_NAME = txd
+export DESIGN_NICKNAME = txd
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export TXD_FLOW_DIR = $(PROJECT_DIR)/flow
+
+# LIBRARIES
+# LVT comes first and gives flops, clock buffers, taps and fill. RVT is loaded only for the clock gate cell
+# that the RTL instantiates and the port driver that the constraints name, and is barred from any other use.
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+
+# The platform sets this list after the design's settings, so it is overridden here. DFFHQx4 has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R \
+                                 *DFF*_ASAP7_75t_SL DHL*_SL DLL*_SL
+
+# CONSTRAINTS AND WIRES
+export SDC_FILE = $(PROJECT_DIR)/constraints/txd_func.sdc
+export TXD_SDC = $(SDC_FILE)
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/rc.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# FLOORPLAN
+# The outline is 232 um by 145 um, 1.6:1, for 46% starting utilization (runs/synth_decoders.rst). The core is
+# inset by 2.16 um, eight rows, so that macro rows and the M4 tracks of the SRAM pins line up, and holds 521
+# rows of 4216 sites.
+export DIE_AREA = 0 0 232.0 145.0
+export CORE_AREA = 2.16 2.16 229.824 142.83
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/regions.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_report.tcl

@@ -1,0 +1,41 @@
+Runs
+====
+
+``runs.csv`` has one row for each run of the flow that we kept, and each row names the record that tells what the
+run decided. Figures come from the flow's own reports of that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - ``run``
+     - name of the run, also the name of its record
+   * - ``stage``
+     - last stage that the run reached
+   * - ``setup_wns_ps``, ``setup_tns_ps``
+     - worst and total negative setup slack in ``func`` at SS, in ps. For synthesis it is the timing of the netlist
+       with ideal clocks and wires by fan-out, before any repair.
+   * - ``hold_wns_ps``
+     - worst hold slack in ``func`` at FF, in ps
+   * - ``overflow``, ``drc``
+     - global route overflow and router violations, once routing has run
+   * - ``area_um2``
+     - area of all cells and macros, taps and fill aside (synthesis: Liberty areas)
+   * - ``utilization_pct``
+     - that area over the core
+   * - ``cells``
+     - standard cells, taps and fill aside
+
+"not run" marks a figure that the run's stages do not produce. Timing before clock tree synthesis uses ideal
+clocks, and every path through an SRAM rests on the macro's typical-only model with its 10% derate, so such
+figures are estimates.
+
+Records
+-------
+
+- ``synth_decoders.rst``: trial synthesis with two, three and four decoders, the choice of ``NUM_DECODERS`` and
+  the outline.
+- ``place_1.rst``: the first placement of the design, the power grid's via stack and the placement checks.
+
+``placed.png`` is drawn by ``make picture`` from the placed DEF of the newest run in the table.
