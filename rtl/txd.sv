@@ -1,6 +1,6 @@
 // Texture decompressor and bilinear filter of one shader core's texture unit.
 module txd #(
-  parameter int NUM_DECODERS = 4
+  parameter int NUM_DECODERS = 2
 ) (
   // CORE CLOCK AND RESET
   input  logic         clk,
