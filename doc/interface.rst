@@ -297,7 +297,9 @@ one beat a cycle at most, lowest address first, and may pause between beats.
 Return beats are flow-controlled by credits. The L1 holds a count of credits that starts at zero, adds one for each
 cycle in which ``l1_ret_credit`` is high, and may drive ``l1_ret_valid`` only while the count is above zero, each beat
 taking one. The block holds four return entries. After ``rst_n`` rises it pulses ``l1_ret_credit`` once for each entry,
-and afterwards once for each entry that it frees. The block never has more requests outstanding than it can hold.
+and afterwards once for each entry that it frees. The block never has more beats requested and not yet returned than
+it has free entries, and it fetches nothing ahead: only header lines and groups that a pass's texels touch. Addresses
+wrap at 2^38.
 
 Register ring
 -------------
@@ -388,7 +390,7 @@ Registers are 32 bits. Bits not listed read 0 and ignore writes, and so do addre
      - 0
    * - 0x40
      - ``INVALIDATE``
-     - a write with bit 0 set drops every resident group and every header line
+     - a write with bit 0 set drops every resident group and every header line; reads give 0
      - write
      - 0
    * - 0x48
@@ -412,7 +414,12 @@ Registers are 32 bits. Bits not listed read 0 and ignore writes, and so do addre
      - read; a write clears
      - 0
 
-Counters wrap at 2^32.
+Counters wrap at 2^32. ``FILL_COUNT`` rises when a group's last row is written, ``HEADER_MISS_COUNT`` when a
+header lookup misses, and ``CONFLICT_COUNT`` once for every bank cycle of a quad after its first, over all its passes.
+A counter event in the cycle of a clearing write is counted after the clear.
+
+A descriptor write changes only the descriptor. Resident groups and header lines fetched under the old base, pitch or
+texels stay resident, so software writes ``INVALIDATE`` after it moves a surface or changes its texels in memory.
 
 Where requests meet
 -------------------
@@ -460,19 +467,23 @@ each running clock.
 - drops the L1 side's outstanding requests: the L1 must drop its own record of requests and its credit count with
   ``rst_n``, and must not return beats for requests made before it;
 - after it ends, the block pulses ``l1_ret_credit`` four times, one a cycle, and raises ``quad_in_ready``;
-- closes any open ring access without performing it if the core had not yet done so, and the node answers refused to
-  accesses addressed to it until the core domain is out of reset, as seen in ``ring_clk``;
+- closes any open ring access without performing it if the core had not yet done so, drops a waiting result (a later
+  poll is answered refused), and the node answers refused to accesses addressed to it until the core domain is out
+  of reset, as seen in ``ring_clk``;
 - leaves the through bus running.
 
 ``ring_rst_n`` alone:
 
-- resets the node's access state: any open access is closed, and performed by the core only if the core had already
-  started it; any waiting result is dropped;
+- resets the node's access state: any open access is closed, and a write is performed by the core only if it was
+  already in its write cycle (a write still waiting for the core to be quiet is dropped); any waiting result is
+  dropped;
 - leaves the frame path running, so frames still pass, and frames addressed to the node are answered refused;
 - leaves the core domain, its registers and its traffic unchanged.
 
 The first accepted transfer after a reset is the first cycle in which the port shows ready (``quad_in_ready``) or, on
-the ring, the first frame answered taken. Neither comes before the synchronized reset has ended in both domains.
+the ring, the first frame answered taken. Each port follows the reset of its own domain: ``quad_in_ready`` rises
+three ``clk`` cycles after ``rst_n`` rises, whatever the ring's state, and the node takes an access once both its own
+reset and ``rst_n`` have ended as seen in ``ring_clk``.
 
 Through bus
 -----------

@@ -1,0 +1,1355 @@
+// Self-checking top-level testbench of the texture decompressor and filter.
+module txd_tb;
+  import txd_ref_pkg::*;
+  import txd_tb_pkg::*;
+
+  // PORTS
+
+  logic         clk;
+  logic         rst_n;
+  logic         quad_in_valid;
+  logic         quad_in_ready;
+  logic [191:0] quad_in_pixel;
+  logic         quad_out_valid;
+  logic         quad_out_ready;
+  logic [127:0] quad_out_texel;
+  logic         l1_req_valid;
+  logic         l1_req_ready;
+  logic [39:0]  l1_req_data;
+  logic         l1_ret_valid;
+  logic [255:0] l1_ret_data;
+  logic         l1_ret_credit;
+  logic [255:0] lsu_in_data;
+  logic [15:0]  lsu_in_ctrl;
+  logic [255:0] lsu_out_data;
+  logic [15:0]  lsu_out_ctrl;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic         ring_in_valid;
+  logic [47:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [47:0]  ring_out_data;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  txd dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .quad_in_valid  (quad_in_valid),
+    .quad_in_ready  (quad_in_ready),
+    .quad_in_pixel  (quad_in_pixel),
+    .quad_out_valid (quad_out_valid),
+    .quad_out_ready (quad_out_ready),
+    .quad_out_texel (quad_out_texel),
+    .l1_req_valid   (l1_req_valid),
+    .l1_req_ready   (l1_req_ready),
+    .l1_req_data    (l1_req_data),
+    .l1_ret_valid   (l1_ret_valid),
+    .l1_ret_data    (l1_ret_data),
+    .l1_ret_credit  (l1_ret_credit),
+    .lsu_in_data    (lsu_in_data),
+    .lsu_in_ctrl    (lsu_in_ctrl),
+    .lsu_out_data   (lsu_out_data),
+    .lsu_out_ctrl   (lsu_out_ctrl),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  txd_tb_quads quads (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .quad_in_valid  (quad_in_valid),
+    .quad_in_ready  (quad_in_ready),
+    .quad_in_pixel  (quad_in_pixel),
+    .quad_out_valid (quad_out_valid),
+    .quad_out_ready (quad_out_ready),
+    .quad_out_texel (quad_out_texel)
+  );
+
+  txd_tb_l1 l1 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .l1_req_valid  (l1_req_valid),
+    .l1_req_ready  (l1_req_ready),
+    .l1_req_data   (l1_req_data),
+    .l1_ret_valid  (l1_ret_valid),
+    .l1_ret_data   (l1_ret_data),
+    .l1_ret_credit (l1_ret_credit)
+  );
+
+  txd_tb_ring ring (
+    .ring_clk       (ring_clk),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // CLOCKS
+
+  string       test;
+  int unsigned seed;
+  real         period_ns;
+  real         ring_offset_ns;
+  longint      core_reset_rise_edge;  // ring edges at the last rise of rst_n
+  bit          traffic_on;            // keep_traffic runs while this is set
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    initialize();
+    run_seed = seed;
+    clk_period = period_ns;
+    ring_period = 4.0;
+    // an offset that is no multiple of the clk period keeps the two clocks' edges apart
+    ring_offset_ns = 0.37 + 0.13 * real'(seed % 7);
+    traffic_on = 0;
+    core_reset_rise_edge = 0;
+    clk = 1'b0;
+    ring_clk = 1'b0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+  end
+
+  initial begin
+    #(0.001);
+    forever begin
+      #(clk_period / 2.0);
+      clk = 1'b1;
+      #(clk_period / 2.0);
+      clk = 1'b0;
+      cycle++;
+    end
+  end
+
+  initial begin
+    #(0.001);
+    #(ring_offset_ns);
+    forever begin
+      ring_clk = 1'b1;
+      #(ring_period / 2.0);
+      ring_clk = 1'b0;
+      #(ring_period / 2.0);
+    end
+  end
+
+  // THROUGH BUS
+
+  logic [271:0] lsu_sent [2];
+  longint       through_checked;
+
+  initial begin
+    lsu_in_data = '0;
+    lsu_in_ctrl = '0;
+    lsu_sent[0] = '0;
+    lsu_sent[1] = '0;
+    through_checked = 0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+  end
+
+  always @(posedge clk) begin
+    logic [255:0] data;
+    if (cycle == 0) begin
+      seed_process(2);
+    end
+    if (cycle >= 3) begin
+      through_checked++;
+      if ({lsu_out_ctrl, lsu_out_data} !== lsu_sent[1]) begin
+        fail($sformatf("through bus gave %h, two cycles earlier it took %h", {lsu_out_ctrl, lsu_out_data},
+                       lsu_sent[1]));
+      end
+    end
+    lsu_sent[1] = lsu_sent[0];
+    lsu_sent[0] = {lsu_in_ctrl, lsu_in_data};
+    data = random_beat();
+    lsu_in_data <= data;
+    lsu_in_ctrl <= 16'($urandom);
+  end
+
+  // RESETS
+
+  task automatic core_reset_pulse(int low_cycles);
+    longint fall_cycle;
+    @(posedge clk);
+    rst_n <= 1'b0;
+    core_reset_fall = $realtime;
+    core_reset_low = 1;
+    fall_cycle = cycle;
+    core_reset_model();
+    repeat (low_cycles) @(posedge clk);
+    rst_n <= 1'b1;
+    core_reset_rise = $realtime;
+    core_reset_rise_cycle = cycle;
+    core_reset_rise_edge = ring.edges;
+    core_reset_low = 0;
+    drop_start_cycle = fall_cycle;
+    drop_done_cycle = cycle;
+    core_reset_counts();
+  endtask
+
+  task automatic ring_reset_pulse(int low_edges);
+    @(posedge ring_clk);
+    ring_rst_n <= 1'b0;
+    ring_reset_fall_edge = ring.edges;
+    ring_reset_low = 1;
+    repeat (low_edges) @(posedge ring_clk);
+    ring_rst_n <= 1'b1;
+    ring_reset_rise_edge = ring.edges;
+    ring_reset_low = 0;
+  endtask
+
+  // SURFACES
+
+  task automatic set_surface(int surface, int layout, int width, int height);
+    ring.write_register(8'(4 * surface), {2'b0, 14'(height - 1), 2'b0, 14'(width - 1)});
+    ring.write_register(8'(4 * surface + 1), layouts[layout].base[31:0]);
+    ring.write_register(8'(4 * surface + 2), {16'h0, layouts[layout].pitch_code, 2'b0, layouts[layout].base[37:32]});
+  endtask
+
+  // a surface with its own layout, of the given size and formats
+  task automatic add_surface(int surface, int width, int height, int rate_choice, int mode_weights);
+    set_surface(surface, txd_bench::new_layout(width, height, rate_choice, mode_weights), width, height);
+  endtask
+
+  // WAITING
+
+  // one quad sent twice into an empty block: the second is a conflict-free hit
+  task automatic probe(region_t region);
+    logic [191:0] pixels;
+    bit forced;
+    pixels = txd_bench::quad_clean(region);
+    forced = force_ready;
+    force_ready = 1;
+    txd_wait::quiet(40);
+    send_quad(pixels, 1);
+    txd_wait::quiet(40);
+    repeat (8) @(posedge clk);
+    send_quad(pixels, 1);
+    txd_wait::quiet(40);
+    force_ready = forced;
+  endtask
+
+  task automatic warm(region_t region);
+    for (int gy = region.y0 / 8; gy <= region.y1 / 8; gy++) begin
+      for (int gx = region.x0 / 8; gx <= region.x1 / 8; gx++) begin
+        send_quad(txd_bench::quad_grid(region.surface, 8 * gx + 2, 8 * gy + 2, 1), 0);
+      end
+    end
+  endtask
+
+  // fills the regions until one more pass over them fetches nothing
+  task automatic make_resident(region_t regions [$]);
+    int unsigned requests_before;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      requests_before = group_requests + header_requests;
+      foreach (regions[r]) begin
+        warm(regions[r]);
+      end
+      txd_wait::quiet(20);
+      if (attempt > 0 && group_requests + header_requests == requests_before) begin
+        return;
+      end
+    end
+    fail("groups of the resident set were still fetched after three passes");
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value;
+    txd_wait::quiet(20);
+    for (int c = 0; c < 4; c++) begin
+      ring.read_register(8'(8'h48 + c), value);
+    end
+  endtask
+
+  // every quad of a stream leaves as many cycles after the one before as its bank cycles
+  task automatic check_spacing(int tag, string name);
+    int count;
+    int wrong;
+    longint previous;
+    count = 0;
+    wrong = 0;
+    previous = -1;
+    foreach (quads.history[i]) begin
+      if (quads.history[i].tag == tag) begin
+        if (previous >= 0 && quads.history[i].output_cycle - previous != quads.history[i].bank_cycles) begin
+          wrong++;
+          if (wrong <= 3) begin
+            fail($sformatf("%s: quad with %0d bank cycles left %0d cycles after the one before", name,
+                           quads.history[i].bank_cycles, quads.history[i].output_cycle - previous));
+          end
+        end
+        previous = quads.history[i].output_cycle;
+        count++;
+      end
+    end
+    if (count < 2) begin
+      fail($sformatf("%s: stream not seen", name));
+    end
+    $display("%s: %0d quads, %0d spaced otherwise than their bank cycles", name, count, wrong);
+  endtask
+
+  // quads of a stream accepted in consecutive cycles
+  task automatic check_accepts(int tag, string name);
+    int count;
+    int wrong;
+    longint previous;
+    count = 0;
+    wrong = 0;
+    previous = -1;
+    foreach (quads.history[i]) begin
+      if (quads.history[i].tag == tag) begin
+        if (previous >= 0 && quads.history[i].accept_cycle != previous + 1) begin
+          wrong++;
+        end
+        previous = quads.history[i].accept_cycle;
+        count++;
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("%s: %0d of %0d quads not accepted in the cycle after the one before", name, wrong, count));
+    end
+    $display("%s: %0d quads accepted one a cycle, %0d gaps", name, count, wrong);
+  endtask
+
+  // TESTS
+
+  // keeps the source busy until traffic_on falls
+  task automatic keep_traffic(region_t regions [$], int tag);
+    while (traffic_on) begin
+      if (source_queue.size() < 16) begin
+        send_quad(txd_bench::quad_any(regions), tag);
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic run_workload();
+    region_t regions [$];
+    logic [191:0] pixels;
+    schedule_t schedule;
+    int measured;
+    int unsigned requests_before;
+    longint bank_cycles;
+    longint start;
+    longint last;
+    real figure;
+
+    force_ready = 1;
+    add_surface(1, 1024, 1024, 0, 0);
+    add_surface(2, 512, 768, 0, 0);
+    regions.push_back(txd_bench::group_region(1, 10, 20, 6, 4));
+    regions.push_back(txd_bench::group_region(2, 33, 7, 6, 4));
+    make_resident(regions);
+    probe(regions[0]);
+    probe(regions[1]);
+
+    measured = 2400;
+    requests_before = group_requests + header_requests;
+    bank_cycles = 0;
+    for (int q = 0; q < measured; q++) begin
+      pixels = txd_bench::quad_shaded(regions[random_below(2)]);
+      schedule = txd_ref::schedule_of(txd_bench::committed_descriptors(), pixels);
+      bank_cycles += longint'(schedule.total_cycles);
+      send_quad(pixels, 2);
+    end
+    txd_wait::drained(100000);
+
+    start = -1;
+    last = 0;
+    foreach (quads.history[i]) begin
+      if (quads.history[i].tag == 2) begin
+        if (start < 0) start = quads.history[i].accept_cycle - 1;
+        last = quads.history[i].output_cycle;
+      end
+    end
+    if (group_requests + header_requests != requests_before) begin
+      fail($sformatf("workload: %0d L1 requests while every group should be resident",
+                     group_requests + header_requests - requests_before));
+    end
+    figure = real'(measured) / real'(last - start);
+    $display("workload: %0d quads in %0d cycles from full residency; the model gives %0d bank cycles (%.3f quads a cycle)",
+             measured, last - start, bank_cycles, real'(measured) / real'(bank_cycles));
+    $display("FIGURE quads_per_cycle %.3f", figure);
+    check_counters();
+  endtask
+
+  task automatic run_hits();
+    region_t regions [$];
+    longint release_cycle;
+    longint previous;
+    int gaps;
+    int most_waiting;
+    int unsigned accepted_before;
+
+    force_ready = 1;
+    add_surface(3, 256, 256, 1, 0);
+    add_surface(4, 300, 200, 2, 0);
+    add_surface(5, 64, 4000, 0, 0);
+    regions.push_back(txd_bench::group_region(3, 2, 3, 4, 4));
+    regions.push_back(txd_bench::group_region(4, 20, 10, 4, 4));
+    regions.push_back(txd_bench::group_region(5, 2, 400, 4, 4));
+    make_resident(regions);
+    foreach (regions[r]) probe(regions[r]);
+
+    for (int q = 0; q < 400; q++) begin
+      send_quad(txd_bench::quad_clean(regions[random_below(3)]), 10);
+    end
+    txd_wait::drained(10000);
+    check_accepts(10, "hits with ready high");
+    check_spacing(10, "hits with ready high");
+
+    // a stall of the output with the queue full, then one quad a cycle again
+    for (int q = 0; q < 300; q++) begin
+      send_quad(txd_bench::quad_clean(regions[random_below(3)]), 11);
+    end
+    accepted_before = quads_accepted;
+    while (quads_accepted < accepted_before + 100) begin
+      @(posedge clk);
+    end
+    force_ready = 0;
+    quads.hold_ready_low = 1;
+    most_waiting = 0;
+    repeat (50) begin
+      @(posedge clk);
+      if (board_size > most_waiting) most_waiting = board_size;
+    end
+    release_cycle = cycle;
+    quads.hold_ready_low = 0;
+    force_ready = 1;
+    txd_wait::drained(10000);
+    gaps = 0;
+    previous = -1;
+    foreach (quads.history[i]) begin
+      if (quads.history[i].tag == 11 && quads.history[i].output_cycle > release_cycle + 1) begin
+        if (previous >= 0 && quads.history[i].output_cycle != previous + 1) gaps++;
+        previous = quads.history[i].output_cycle;
+      end
+    end
+    if (gaps > 0) begin
+      fail($sformatf("hits after an output stall: %0d gaps once quad_out_ready rose", gaps));
+    end
+    $display("hits after an output stall: %0d quads held in the block at most, %0d gaps after the release", most_waiting,
+             gaps);
+
+    force_ready = 0;
+    quads.ready_percent = 70;
+    for (int q = 0; q < 300; q++) begin
+      send_quad(txd_bench::quad_clean(regions[random_below(3)]), 12);
+    end
+    txd_wait::drained(10000);
+    quads.ready_percent = 100;
+    force_ready = 1;
+    quads.gap_percent = 40;
+    for (int q = 0; q < 200; q++) begin
+      send_quad(txd_bench::quad_clean(regions[random_below(3)]), 13);
+    end
+    txd_wait::drained(10000);
+    quads.gap_percent = 0;
+    check_counters();
+  endtask
+
+  task automatic run_conflicts();
+    region_t region;
+    logic [191:0] pixels;
+    schedule_t schedule;
+    int gx;
+    int gy;
+    int x;
+    int y;
+    int by_cycles [5];
+    int latency;
+
+    force_ready = 1;
+    add_surface(6, 200, 200, 0, 0);
+    region = txd_bench::group_region(6, 3, 3, 5, 5);
+    make_resident('{region});
+    probe(region);
+
+    // pixels at (0,0), (4,0), (0,4), (4,4) of one group read four words from bank 0
+    for (int q = 0; q < 60; q++) begin
+      gx = random_range(3, 7);
+      gy = random_range(3, 7);
+      pixels = {pixel(6, 8 * gx + 4, 8 * gy + 4, $urandom, $urandom), pixel(6, 8 * gx, 8 * gy + 4, $urandom, $urandom),
+                pixel(6, 8 * gx + 4, 8 * gy, $urandom, $urandom), pixel(6, 8 * gx, 8 * gy, $urandom, $urandom)};
+      schedule = txd_ref::schedule_of(txd_bench::committed_descriptors(), pixels);
+      if (schedule.passes != 1 || schedule.total_cycles != 4) begin
+        fail("bench: the four-word footprint is not one pass of four bank cycles");
+      end
+      send_quad(pixels, 30);
+    end
+    txd_wait::drained(10000);
+    check_spacing(30, "four-word footprint");
+
+    for (int q = 0; q < 4; q++) begin
+      txd_wait::quiet(20);
+      gx = random_range(3, 7);
+      gy = random_range(3, 7);
+      send_quad({pixel(6, 8 * gx + 4, 8 * gy + 4, 0, 255), pixel(6, 8 * gx, 8 * gy + 4, 255, 0),
+                  pixel(6, 8 * gx + 4, 8 * gy, 128, 128), pixel(6, 8 * gx, 8 * gy, 1, 1)}, 31);
+      txd_wait::drained(1000);
+      latency = int'(quads.history[$].first_valid_cycle - quads.history[$].accept_cycle) - 1;
+      if (latency > 14) begin
+        fail($sformatf("four-word footprint alone took %0d cycles, more than 11 and its three extra bank cycles",
+                       latency));
+      end
+      $display("four-word footprint alone: %0d cycles from accept to output", latency);
+    end
+
+    // random footprints of one window, most of them with bank conflicts
+    for (int k = 0; k < 5; k++) by_cycles[k] = 0;
+    for (int q = 0; q < 200; q++) begin
+      for (int tries = 0; tries < 20; tries++) begin
+        x = random_range(region.x0, region.x1 - 9);
+        y = random_range(region.y0, region.y1 - 9);
+        pixels = {pixel(6, x + random_below(8), y + random_below(8), $urandom, $urandom),
+                  pixel(6, x + random_below(8), y + random_below(8), $urandom, $urandom),
+                  pixel(6, x + random_below(8), y + random_below(8), $urandom, $urandom),
+                  pixel(6, x + random_below(8), y + random_below(8), $urandom, $urandom)};
+        schedule = txd_ref::schedule_of(txd_bench::committed_descriptors(), pixels);
+        if (schedule.passes == 1 && schedule.total_cycles >= 2) break;
+      end
+      if (schedule.passes == 1) begin
+        by_cycles[schedule.total_cycles]++;
+        send_quad(pixels, 32);
+      end
+    end
+    txd_wait::drained(10000);
+    check_spacing(32, "random bank conflicts");
+    $display("random bank conflicts: %0d of one bank cycle, %0d of two, %0d of three, %0d of four", by_cycles[1],
+             by_cycles[2], by_cycles[3], by_cycles[4]);
+    check_counters();
+  endtask
+
+  // a random walk over large surfaces, with jumps, so that most passes miss one to four groups
+  task automatic run_misses();
+    int surface;
+    int x [3];
+    int y [3];
+    int side [3];
+
+    l1.latency_low = 5;
+    l1.latency_high = 40;
+    l1.pause_percent = 20;
+    l1.ready_percent = 80;
+    force_ready = 1;
+    add_surface(7, 2048, 2048, 1, 0);
+    add_surface(8, 1024, 1024, 2, 0);
+    add_surface(9, 700, 900, 0, 0);
+    side[0] = 2048;
+    side[1] = 1024;
+    side[2] = 700;
+    for (int s = 0; s < 3; s++) begin
+      x[s] = random_range(8, side[s] - 16);
+      y[s] = random_range(8, side[s] - 16);
+    end
+
+    for (int q = 0; q < 400; q++) begin
+      surface = random_below(3);
+      if (chance(50)) begin
+        x[surface] = random_range(8, side[surface] - 16);
+        y[surface] = random_range(8, side[surface] - 16);
+      end else begin
+        x[surface] = random_range(8, side[surface] - 16) % 24 + (x[surface] / 24) * 24;
+        y[surface] = random_range(8, side[surface] - 16) % 24 + (y[surface] / 24) * 24;
+      end
+      send_quad(txd_bench::quad_mapped(7 + surface, real'(x[surface]) + random_real(), real'(y[surface]) + random_real(),
+                             $pow(2.0, random_real() - 0.5), random_real() * 1.5707963), 40);
+    end
+    txd_wait::drained(200000);
+
+    $display("misses: %0d fills timed, %0d cycles from request to the first output that reads the group on average",
+             quads.fill_count, quads.fill_count > 0 ? quads.fill_wait_sum / quads.fill_count : 0);
+    $display("misses: from the last beat of a group to that output, %0d cycles on average and %0d at most",
+             quads.fill_count > 0 ? quads.fill_block_sum / quads.fill_count : 0, quads.fill_block_max);
+    check_counters();
+    l1.pause_percent = 0;
+    l1.ready_percent = 100;
+    l1.latency_low = 2;
+    l1.latency_high = 8;
+    probe(txd_bench::group_region(9, 10, 10, 2, 2));
+  endtask
+
+  // many more groups than slots, entered by back-to-back quads
+  task automatic run_evict();
+    int gx;
+    int gy;
+    region_t recent;
+
+    l1.latency_low = 3;
+    l1.latency_high = 25;
+    l1.pause_percent = 10;
+    force_ready = 1;
+    add_surface(7, 2048, 2048, 0, 0);
+    add_surface(8, 1024, 1024, 0, 0);
+
+    // back-to-back quads entering the same new groups, the first missing four groups in one pass
+    for (int q = 0; q < 100; q++) begin
+      gx = random_range(1, 250);
+      gy = random_range(1, 250);
+      send_quad(txd_bench::quad_grid(7, 8 * gx + 6, 8 * gy + 6, 1), 41);
+      send_quad(txd_bench::quad_grid(7, 8 * gx + 7, 8 * gy + 5, 1), 41);
+      send_quad(txd_bench::quad_grid(7, 8 * gx + 2, 8 * gy + 2, 1), 41);
+      if (chance(30)) begin
+        txd_wait::drained(20000);
+      end
+    end
+    txd_wait::drained(200000);
+
+    // hits on groups just filled between misses, so victims pass slots that waiting quads hold
+    recent = txd_bench::group_region(8, 10, 10, 2, 2);
+    for (int q = 0; q < 200; q++) begin
+      if (q % 40 == 0) begin
+        recent = txd_bench::group_region(8, random_range(0, 120), random_range(0, 120), 2, 2);
+      end
+      send_quad(txd_bench::quad_clean(recent), 42);
+      send_quad(txd_bench::quad_grid(8, random_range(0, 1020), random_range(0, 1020), 1), 42);
+    end
+    txd_wait::drained(200000);
+
+    check_counters();
+    l1.pause_percent = 0;
+    l1.latency_low = 2;
+    l1.latency_high = 8;
+    probe(recent);
+  endtask
+
+  task automatic run_backpressure();
+    region_t regions [$];
+    add_surface(1, 512, 512, 0, 0);
+    add_surface(2, 256, 1024, 0, 0);
+    regions.push_back(txd_bench::group_region(1, 4, 4, 4, 3));
+    regions.push_back(txd_bench::group_region(2, 8, 30, 3, 4));
+    probe(regions[0]);
+
+    quads.ready_percent = 60;
+    quads.stall_percent = 2;
+    quads.gap_percent = 20;
+    l1.ready_percent = 50;
+    l1.stall_percent = 3;
+    l1.latency_low = 2;
+    l1.latency_high = 20;
+    l1.pause_percent = 10;
+    for (int q = 0; q < 1200; q++) begin
+      send_quad(txd_bench::quad_any(regions), 0);
+    end
+    txd_wait::drained(200000);
+    check_counters();
+
+    quads.ready_percent = 100;
+    quads.stall_percent = 0;
+    quads.gap_percent = 0;
+    l1.ready_percent = 100;
+    l1.stall_percent = 0;
+    l1.pause_percent = 0;
+    probe(regions[1]);
+  endtask
+
+  task automatic run_core_reset();
+    region_t regions [$];
+    int unsigned returned_before;
+    logic [31:0] value;
+    logic [1:0] status;
+    logic [47:0] reply;
+    longint answer_edge;
+
+    l1.latency_low = 5;
+    l1.latency_high = 30;
+    add_surface(1, 512, 512, 0, 0);
+    add_surface(2, 256, 256, 0, 0);
+    regions.push_back(txd_bench::group_region(1, 4, 4, 4, 3));
+    regions.push_back(txd_bench::group_region(2, 8, 12, 3, 4));
+    probe(regions[0]);
+
+    for (int r = 0; r < 4; r++) begin
+      returned_before = quads_returned;
+      for (int q = 0; q < 200; q++) begin
+        send_quad(txd_bench::quad_any(regions), 0);
+      end
+      while (quads_returned < returned_before + 40) begin
+        @(posedge clk);
+      end
+      case (r)
+        0: txd_wait::fill_open(20000);
+        1: begin
+          // a descriptor write open in the ring when the reset comes
+          fork
+            ring.write_register(8'h0C, 32'h0010_0020);
+          join_none
+          while (ring.state != ring.OPEN) begin
+            @(posedge ring_clk);
+          end
+        end
+        2: begin
+          quads.hold_ready_low = 1;
+          while (board_size < 10) begin
+            @(posedge clk);
+          end
+        end
+        default: begin
+          txd_wait::fill_open(20000);
+          repeat (random_below(20)) @(posedge clk);
+        end
+      endcase
+
+      fork
+        core_reset_pulse(random_range(48, 64));
+        begin
+          // once the reset acts, the source holds one quad for the first ready cycle
+          @(posedge clk);
+          source_queue.delete();
+          source_tags.delete();
+          repeat (8) @(posedge clk);
+          send_quad(txd_bench::quad_grid(9, random_below(64), random_below(64), 1), 0);
+        end
+        begin
+          // frames past the node and to it, then one a cycle to it until one is taken
+          ring.background_percent = 50;
+          repeat (2) @(posedge ring_clk);
+          ring.exchange(2'd1, 8'h05, $urandom, 4'd1, reply);
+          ring.first_taken(2'd0, 8'h04, $urandom, answer_edge);
+          ring.background_percent = 0;
+        end
+      join
+      quads.hold_ready_low = 0;
+      ring.poll_to_end(status, value);
+      while (!quads.ready_seen) begin
+        @(posedge clk);
+      end
+      $display("core reset %0d: first quad taken %0d cycles and first ring frame taken %0d ring cycles after rst_n rose",
+               r, quads.first_ready_samples, answer_edge - core_reset_rise_edge - 1);
+      if (!quads.first_ready_taken) begin
+        fail("bench: no quad was offered in the first ready cycle after the reset");
+      end
+
+      // the descriptors again, with no quad in flight, since a half-written surface is no surface; quads may have
+      // read these surfaces at base 0 since the reset
+      txd_wait::drained(200000);
+      set_surface(1, 1, 512, 512);
+      set_surface(2, 2, 256, 256);
+      ring.write_register(8'h40, 32'h1);
+      for (int q = 0; q < 60; q++) begin
+        send_quad(txd_bench::quad_any(regions), 0);
+      end
+      txd_wait::drained(200000);
+    end
+    check_counters();
+    probe(regions[1]);
+  endtask
+
+  task automatic run_ring_reset();
+    region_t regions [$];
+    logic [47:0] reply;
+    logic [31:0] value;
+    logic [1:0] status;
+    longint answer_edge;
+    int delay;
+
+    add_surface(10, 512, 512, 0, 0);
+    add_surface(11, 256, 256, 0, 0);
+    add_surface(12, 128, 128, 0, 0);
+    regions.push_back(txd_bench::group_region(10, 4, 4, 4, 3));
+    regions.push_back(txd_bench::group_region(11, 8, 12, 3, 4));
+    probe(regions[0]);
+    ring.background_percent = 30;
+    traffic_on = 1;
+    fork
+      keep_traffic(regions, 0);
+    join_none
+
+    for (int r = 0; r < 6; r++) begin
+      delay = random_below(6);
+      case (r % 3)
+        0: begin
+          // a write to a surface that no quad uses, reset while it is open
+          ring.exchange(2'd1, 8'h30, 32'h0000_0000 | $urandom, 4'd0, reply);
+          repeat (delay) @(posedge ring_clk);
+        end
+        1: begin
+          ring.exchange(2'd0, 8'h29, $urandom, 4'd0, reply);
+          repeat (delay) @(posedge ring_clk);
+        end
+        default: begin
+          // a read performed and its result waiting
+          ring.exchange(2'd0, 8'h28, $urandom, 4'd0, reply);
+          repeat (12) @(posedge ring_clk);
+        end
+      endcase
+
+      fork
+        ring_reset_pulse(random_range(8, 12));
+        begin
+          // frames past the node and to it, then one a cycle to it until one is taken
+          ring.background_percent = 60;
+          repeat (2) @(posedge ring_clk);
+          ring.exchange(2'd1, 8'h17, 32'h5A5A_0000 + r, 4'd1, reply);
+          if (r % 3 == 2) begin
+            // the result that waited through the reset is gone
+            while (ring_reset_low || ring.edges < ring_reset_rise_edge + 8) begin
+              @(posedge ring_clk);
+            end
+            ring.exchange(2'd2, 8'h00, $urandom, 4'd0, reply);
+          end
+          ring.first_taken(r == 3 ? 2'd1 : 2'd0, 8'h30, $urandom, answer_edge);
+          ring.background_percent = 30;
+        end
+      join
+      $display("ring reset %0d: first frame taken %0d ring cycles after ring_rst_n rose", r,
+               answer_edge - ring_reset_rise_edge - 1);
+      ring.poll_to_end(status, value);
+      ring.read_register(8'h30, value);
+      ring.read_register(8'h28, value);
+    end
+
+    // the next node takes a write and returns it
+    ring.exchange(2'd1, 8'h17, 32'hC0DE_0001, 4'd1, reply);
+    repeat (5) @(posedge ring_clk);
+    ring.exchange(2'd2, 8'h00, 0, 4'd1, reply);
+    ring.exchange(2'd0, 8'h17, 0, 4'd1, reply);
+    repeat (5) @(posedge ring_clk);
+    ring.exchange(2'd2, 8'h00, 0, 4'd1, reply);
+    if (reply[41:40] != 2'd3 || reply[31:0] != 32'hC0DE_0001) begin
+      fail($sformatf("the next node returned %h for its register", reply));
+    end
+
+    traffic_on = 0;
+    ring.background_percent = 0;
+    txd_wait::drained(200000);
+    for (int a = 40; a < 48; a++) begin
+      ring.read_register(8'(a), value);
+    end
+    check_counters();
+    probe(regions[1]);
+  endtask
+
+  task automatic run_registers();
+    region_t regions [$];
+    logic [47:0] reply;
+    logic [31:0] value;
+    logic [7:0] address;
+    int busy;
+    int kind;
+
+    add_surface(14, 512, 512, 0, 0);
+    add_surface(15, 256, 256, 0, 0);
+    regions.push_back(txd_bench::group_region(14, 4, 4, 4, 3));
+    regions.push_back(txd_bench::group_region(15, 8, 12, 3, 4));
+    probe(regions[0]);
+    ring.background_percent = 20;
+    quads.gap_percent = 60;
+    traffic_on = 1;
+    fork
+      keep_traffic(regions, 0);
+    join_none
+
+    for (int s = 0; s < 14; s++) begin
+      for (int r = 0; r < 3; r++) begin
+        ring.write_register(8'(4 * s + r), $urandom);
+      end
+      for (int r = 0; r < 4; r++) begin
+        ring.read_register(8'(4 * s + r), value);
+      end
+    end
+    for (int n = 0; n < 20; n++) begin
+      kind = int'(random_below(3));
+      case (kind)
+        0: address = 8'(4 * random_below(16) + 3);
+        1: address = 8'(random_range(8'h41, 8'h47));
+        default: address = 8'(random_range(8'h4C, 8'hFF));
+      endcase
+      ring.write_register(address, $urandom);
+      ring.read_register(address, value);
+    end
+    ring.read_register(8'h40, value);
+    for (int c = 0; c < 4; c++) begin
+      ring.read_register(8'(8'h48 + c), value);
+      ring.write_register(8'(8'h48 + c), $urandom);
+      ring.read_register(8'(8'h48 + c), value);
+    end
+
+    // an access while a write waits for a slow fill to end is answered busy
+    busy = 0;
+    l1.latency_low = 150;
+    l1.latency_high = 200;
+    for (int n = 0; n < 3; n++) begin
+      txd_wait::fill_open(20000);
+      ring.exchange(2'd1, 8'h41, $urandom, 4'd0, reply);
+      if (reply[41:40] == 2'd0) begin
+        for (int k = 0; k < 4; k++) begin
+          ring.exchange(2'(random_below(3)), 8'(random_range(0, 255)), $urandom, 4'd0, reply);
+          if (reply[41:40] == 2'd1) busy++;
+        end
+        ring.poll_to_end(reply[41:40], value);
+      end
+    end
+    if (busy == 0) begin
+      fail("no access was answered busy while a write waited for a fill");
+    end
+    $display("registers: %0d busy answers while a write waited", busy);
+    l1.latency_low = 2;
+    l1.latency_high = 8;
+
+    // a poll with nothing open is refused
+    ring.exchange(2'd2, 8'h00, $urandom, 4'd0, reply);
+    if (reply[41:40] != 2'd2) begin
+      fail("a poll with nothing open was not refused");
+    end
+
+    traffic_on = 0;
+    ring.background_percent = 0;
+    quads.gap_percent = 0;
+    txd_wait::drained(200000);
+    check_counters();
+    for (int c = 0; c < 4; c++) begin
+      ring.write_register(8'(8'h48 + c), 0);
+    end
+    check_counters();
+    probe(regions[1]);
+  endtask
+
+  task automatic run_invalidate();
+    region_t regions [$];
+    region_t still;
+    region_t moved;
+    int still_layout;
+    int moved_layout [2];
+    int unsigned requests_before;
+
+    l1.latency_low = 10;
+    l1.latency_high = 30;
+    force_ready = 1;
+    add_surface(1, 512, 512, 0, 0);
+    add_surface(2, 512, 512, 0, 0);
+    still_layout = txd_bench::new_layout(256, 256, 0, 0);
+    set_surface(3, still_layout, 256, 256);
+    moved_layout[0] = txd_bench::new_layout(256, 256, 0, 0);
+    moved_layout[1] = txd_bench::new_layout(256, 256, 0, 0);
+    set_surface(4, moved_layout[0], 256, 256);
+    regions.push_back(txd_bench::group_region(1, 0, 0, 64, 64));
+    regions.push_back(txd_bench::group_region(2, 0, 0, 64, 64));
+    still = txd_bench::group_region(3, 2, 2, 4, 4);
+    moved = txd_bench::group_region(4, 5, 5, 3, 3);
+    make_resident('{still, moved});
+    probe(still);
+
+    for (int round = 0; round < 3; round++) begin
+      // new texels behind the resident groups of surface 3, then an invalidate during a fill
+      for (int q = 0; q < 40; q++) begin
+        send_quad(txd_bench::quad_grid(1 + random_below(2), random_range(0, 500), random_range(0, 500), 1), 0);
+      end
+      txd_bench::remake_layout(still_layout);
+      txd_wait::fill_open(20000);
+      ring.write_register(8'h40, 32'h0000_0001 | ($urandom << 1));
+      for (int q = 0; q < 40; q++) begin
+        send_quad(txd_bench::quad_clean(still), 50);
+      end
+      txd_wait::drained(200000);
+
+      // bit 0 clear drops nothing
+      txd_wait::quiet(20);
+      for (int q = 0; q < 40; q++) begin
+        send_quad(txd_bench::quad_clean(still), 51);
+      end
+      ring.write_register(8'h40, 32'hFFFF_FFFE);
+      txd_wait::quiet(20);
+      requests_before = group_requests + header_requests;
+      for (int q = 0; q < 40; q++) begin
+        send_quad(txd_bench::quad_clean(still), 51);
+      end
+      txd_wait::quiet(20);
+      if (group_requests + header_requests != requests_before) begin
+        fail("an INVALIDATE write with bit 0 clear dropped resident groups");
+      end
+
+      // a size change of a surface in use, with quads of either size in flight
+      for (int q = 0; q < 120; q++) begin
+        send_quad(txd_bench::quad_grid(1, random_range(0, 40), random_range(0, 40), random_range(1, 12)), 52);
+      end
+      repeat (random_below(100)) @(posedge clk);
+      ring.write_register(8'h04, {2'b0, 14'(random_range(8, 40)), 2'b0, 14'(random_range(8, 40))});
+      repeat (random_below(100)) @(posedge clk);
+      ring.write_register(8'h04, {2'b0, 14'd511, 2'b0, 14'd511});
+      txd_wait::drained(200000);
+
+      // surface 4 moved to other texels, which an invalidate makes visible
+      set_surface(4, moved_layout[(round + 1) % 2], 256, 256);
+      for (int q = 0; q < 30; q++) begin
+        send_quad(txd_bench::quad_grid(1, random_range(0, 500), random_range(0, 500), 1), 0);
+      end
+      txd_wait::fill_open(20000);
+      ring.write_register(8'h40, 32'h0000_0001);
+      for (int q = 0; q < 40; q++) begin
+        send_quad(txd_bench::quad_clean(moved), 53);
+      end
+      txd_wait::drained(200000);
+    end
+    check_counters();
+    l1.latency_low = 2;
+    l1.latency_high = 8;
+    probe(still);
+  endtask
+
+  task automatic run_edges();
+    int surface;
+    int u;
+    int v;
+    int corner [4];
+    logic [191:0] pixels;
+    int width [16];
+    int height [16];
+    int kind;
+
+    force_ready = 1;
+    width[0] = 16384;
+    height[0] = 16384;
+    add_surface(0, 16384, 16384, 0, 0);
+    width[1] = 16384;
+    height[1] = 16;
+    add_surface(1, 16384, 16, 0, 0);
+    width[2] = 16;
+    height[2] = 16384;
+    add_surface(2, 16, 16384, 0, 0);
+    width[3] = 13;
+    height[3] = 7;
+    add_surface(3, 13, 7, 0, 0);
+    width[4] = 1;
+    height[4] = 1;
+    add_surface(4, 1, 1, 0, 0);
+    width[5] = 17;
+    height[5] = 33;
+    add_surface(5, 17, 33, 0, 0);
+    // one format each: rate 0 or 1 with two endpoints, two partitions or a constant
+    for (int f = 0; f < 6; f++) begin
+      width[6 + f] = 64;
+      height[6 + f] = 64;
+      add_surface(6 + f, 64, 64, 1 + f % 2, 1 + f / 2);
+    end
+    for (int s = 12; s < 16; s++) begin
+      width[s] = 1;
+      height[s] = 1;
+    end
+    corner[0] = 0;
+    corner[1] = 1;
+    corner[2] = 16382;
+    corner[3] = 16383;
+
+    for (int q = 0; q < 400; q++) begin
+      pixels = '0;
+      for (int p = 0; p < 4; p++) begin
+        surface = (q % 3 == 0) ? random_below(16) : (q / 3) % 16;
+        kind = int'(random_below(4));
+        case (kind)
+          0: begin
+            u = corner[random_below(4)];
+            v = corner[random_below(4)];
+          end
+          1: begin
+            u = random_range(0, 16383);
+            v = random_range(0, 16383);
+          end
+          2: begin
+            u = width[surface] - 1 - random_below(2);
+            v = height[surface] - 1 - random_below(2);
+          end
+          default: begin
+            u = random_below(unsigned'(width[surface]) + 4);
+            v = random_below(unsigned'(height[surface]) + 4);
+          end
+        endcase
+        if (u < 0) u = 0;
+        if (v < 0) v = 0;
+        if (u > 16383) u = 16383;
+        if (v > 16383) v = 16383;
+        pixels[48 * p +: 48] = pixel(surface, u, v, chance(20) ? 0 : (chance(20) ? 255 : $urandom),
+                                     chance(20) ? 0 : (chance(20) ? 255 : $urandom));
+      end
+      send_quad(pixels, 0);
+      if (q % 50 == 0) begin
+        txd_wait::drained(200000);
+      end
+    end
+    txd_wait::drained(200000);
+    for (int f = 0; f < 8; f++) begin
+      if (texels_by_format[f] == 0) begin
+        fail($sformatf("no texel of rate %0d mode %0d was read", f / 4, f % 4));
+      end
+    end
+    $display("edges: texels read by rate and mode: %0d %0d %0d %0d (rate 0), %0d %0d %0d %0d (rate 1)",
+             texels_by_format[0], texels_by_format[1], texels_by_format[2], texels_by_format[3],
+             texels_by_format[4], texels_by_format[5], texels_by_format[6], texels_by_format[7]);
+    check_counters();
+    run_window_conflicts();
+  endtask
+
+  task automatic run_window_conflicts();
+    region_t regions [$];
+    logic [191:0] pixels;
+    schedule_t schedule;
+    int latency;
+    int most [3];
+    int least [3];
+    int passes [3];
+    int count [3];
+    int kind;
+
+    force_ready = 1;
+    for (int s = 1; s <= 4; s++) begin
+      add_surface(s, 128, 128, 0, 0);
+      regions.push_back(txd_bench::group_region(s, 2, 2, 3, 3));
+    end
+    // these surfaces had other texels in the edge cases
+    ring.write_register(8'h40, 32'h1);
+    make_resident(regions);
+    probe(regions[0]);
+
+    // alone into an empty block: mixed surfaces, wide quads, and pixels on one texel
+    for (int k = 0; k < 3; k++) begin
+      most[k] = 0;
+      least[k] = 1000;
+      passes[k] = 0;
+    end
+    for (int q = 0; q < 18; q++) begin
+      kind = q % 3;
+      case (kind)
+        0: pixels = {pixel(random_range(1, 4), 20, 20, $urandom, $urandom), pixel(4, 21, 22, $urandom, $urandom),
+                     pixel(3, 23, 17, $urandom, $urandom), pixel(1, 18, 19, $urandom, $urandom)};
+        1: pixels = {pixel(2, 30 + random_below(8), 36, $urandom, $urandom), pixel(2, 36, 17, $urandom, $urandom),
+                     pixel(2, 17, 36, $urandom, $urandom), pixel(2, 17, 17, $urandom, $urandom)};
+        default: pixels = {4{pixel(2, 20, 20, 64, 192)}};
+      endcase
+      schedule = txd_ref::schedule_of(txd_bench::committed_descriptors(), pixels);
+      txd_wait::quiet(20);
+      send_quad(pixels, 60 + kind);
+      txd_wait::drained(1000);
+      latency = int'(quads.history[$].first_valid_cycle - quads.history[$].accept_cycle) - 1;
+      passes[kind] = int'(schedule.passes);
+      if (latency > most[kind]) most[kind] = latency;
+      if (latency < least[kind]) least[kind] = latency;
+    end
+    $display("mixed surfaces alone: %0d passes, %0d to %0d cycles", passes[0], least[0], most[0]);
+    $display("wide quads alone: %0d passes, %0d to %0d cycles", passes[1], least[1], most[1]);
+    $display("four pixels on one texel alone: %0d pass, %0d to %0d cycles", passes[2], least[2], most[2]);
+    if (passes[0] != 4 || passes[1] != 4 || passes[2] != 1) begin
+      fail("bench: the mixed and wide quads are not window conflicts");
+    end
+
+    // streams of each kind
+    for (int q = 0; q < 300; q++) begin
+      kind = random_below(3);
+      case (kind)
+        0: pixels = {pixel(random_range(1, 4), random_range(16, 38), random_range(16, 38), $urandom, $urandom),
+                     pixel(random_range(1, 4), random_range(16, 38), random_range(16, 38), $urandom, $urandom),
+                     pixel(random_range(1, 4), random_range(16, 38), random_range(16, 38), $urandom, $urandom),
+                     pixel(random_range(1, 4), random_range(16, 38), random_range(16, 38), $urandom, $urandom)};
+        1: pixels = {pixel(3, random_range(16, 38), random_range(16, 38), $urandom, $urandom),
+                     pixel(3, random_range(16, 38), random_range(16, 38), $urandom, $urandom),
+                     pixel(3, random_range(16, 38), random_range(16, 38), $urandom, $urandom),
+                     pixel(3, random_range(16, 38), random_range(16, 38), $urandom, $urandom)};
+        default: pixels = txd_bench::quad_clean(regions[random_below(4)]);
+      endcase
+      send_quad(pixels, 70);
+    end
+    txd_wait::drained(100000);
+    for (int k = 0; k < 3; k++) begin
+      count[k] = 0;
+    end
+    foreach (quads.history[i]) begin
+      if (quads.history[i].tag == 70) begin
+        kind = quads.history[i].passes == 4 ? 0 : (quads.history[i].bank_cycles > 1 ? 1 : 2);
+        count[kind]++;
+      end
+    end
+    $display("mixed stream: %0d window conflicts, %0d bank conflicts, %0d conflict-free, all bit-exact", count[0],
+             count[1], count[2]);
+    check_counters();
+  endtask
+
+  task automatic run_soak();
+    region_t regions [$];
+    logic [31:0] value;
+    logic [1:0] status;
+    longint answer_edge;
+    add_surface(1, 512, 512, 0, 0);
+    add_surface(2, 2048, 256, 0, 0);
+    add_surface(3, 100, 100, 0, 0);
+    regions.push_back(txd_bench::group_region(1, 4, 4, 4, 3));
+    regions.push_back(txd_bench::group_region(2, 100, 12, 3, 4));
+    regions.push_back(txd_bench::group_region(3, 1, 1, 2, 2));
+    probe(regions[0]);
+    quads.ready_percent = 85;
+    quads.stall_percent = 1;
+    quads.gap_percent = 10;
+    l1.ready_percent = 70;
+    l1.latency_high = 25;
+    l1.pause_percent = 10;
+    ring.background_percent = 20;
+    traffic_on = 1;
+    fork
+      keep_traffic(regions, 0);
+    join_none
+    repeat (1500) @(posedge clk);
+    ring.write_register(8'h40, 1);
+    ring.write_register(8'h04, {2'b0, 14'd60, 2'b0, 14'd50});
+    ring.read_register(8'h48, value);
+    ring.write_register(8'h04, {2'b0, 14'd511, 2'b0, 14'd511});
+    repeat (1500) @(posedge clk);
+
+    // a core reset in mid-traffic; the surfaces are written again before traffic resumes
+    traffic_on = 0;
+    fork
+      core_reset_pulse(48);
+      begin
+        @(posedge clk);
+        source_queue.delete();
+        source_tags.delete();
+      end
+      begin
+        repeat (6) @(posedge ring_clk);
+        ring.first_taken(2'd1, 8'h00, {2'b0, 14'd511, 2'b0, 14'd511}, answer_edge);
+      end
+    join
+    ring.poll_to_end(status, value);
+    txd_wait::drained(200000);
+    set_surface(1, 1, 512, 512);
+    set_surface(2, 2, 2048, 256);
+    set_surface(3, 3, 100, 100);
+    ring.write_register(8'h40, 32'h1);
+    traffic_on = 1;
+    fork
+      keep_traffic(regions, 0);
+    join_none
+    repeat (1500) @(posedge clk);
+    fork
+      ring_reset_pulse(8);
+      begin
+        repeat (3) @(posedge ring_clk);
+        ring.first_taken(2'd0, 8'h04, 0, answer_edge);
+      end
+    join
+    ring.poll_to_end(status, value);
+
+    // the core's registers came through the ring reset unchanged
+    for (int a = 0; a < 16; a++) begin
+      ring.read_register(8'(a), value);
+    end
+    repeat (1500) @(posedge clk);
+    traffic_on = 0;
+    ring.background_percent = 0;
+    quads.ready_percent = 100;
+    quads.stall_percent = 0;
+    quads.gap_percent = 0;
+    txd_wait::drained(200000);
+    check_counters();
+    probe(regions[2]);
+  endtask
+
+  // RUN
+
+  initial begin
+    int cases;
+    #(0.0005);
+    seed_process(1);
+
+    cases = txd_bench::check_model_cases("tests/cases/model_cases.txt");
+    $display("model: %0d hand-worked cases, %0d failed", cases, errors);
+    image.delete();
+
+    // the reset descriptor reads the surface at base 0 with 256 header lines a row
+    void'(txd_bench::add_layout(38'd0, 8'd0, 1024, 38'd262208, 0, 0));
+
+    #(0.001);
+    repeat (8) @(posedge ring_clk);
+    ring_rst_n <= 1'b1;
+    ring_reset_rise_edge = ring.edges;
+    ring_reset_low = 0;
+    @(posedge clk);
+    rst_n <= 1'b1;
+    core_reset_rise = $realtime;
+    core_reset_rise_cycle = cycle;
+    core_reset_low = 0;
+    core_reset_counts();
+    repeat (12) @(posedge ring_clk);
+
+    case (test)
+      "workload": run_workload();
+      "hits": run_hits();
+      "conflicts": run_conflicts();
+      "misses": run_misses();
+      "backpressure": run_backpressure();
+      "evict": run_evict();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "registers": run_registers();
+      "invalidate": run_invalidate();
+      "edges": run_edges();
+      "soak": run_soak();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    txd_wait::quiet(20);
+    repeat (50) @(posedge clk);
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (image_gaps > 0) begin
+      fail($sformatf("bench: the model read %0d beats that were never written", image_gaps));
+    end
+    $display("scoreboard: %0d quads bit-exact, %0d dropped by rst_n", quads.quads_checked, quads.quads_dropped);
+    $display("through bus: %0d cycles checked", through_checked);
+    $display("l1: %0d header and %0d group requests since the last reset", header_requests, group_requests);
+    $display("ring: %0d frames and %0d answers passed, answers taken %0d busy %0d refused %0d done %0d",
+             ring.frames_passed, ring.answers_passed, ring.answers_by_status[0], ring.answers_by_status[1],
+             ring.answers_by_status[2], ring.answers_by_status[3]);
+    $display("ring: %0d reads checked, %0d across a reset left unchecked, longest read %0d and write %0d ring cycles",
+             ring.reads_checked, ring.reads_unsure, ring.read_open_max, ring.write_open_max);
+    if (quads.hit_latency_count == 0) begin
+      fail("no conflict-free hit into an empty front end was measured");
+    end
+    $display("latency: %0d conflict-free hits into an empty front end, largest %0d cycles", quads.hit_latency_count,
+             quads.hit_latency_max);
+    $display("FIGURE hit_latency_cycles %0d", quads.hit_latency_max);
+    if (errors > 0) begin
+      $display("BENCH FAIL");
+      $error("%0d mismatches", errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // WATCHDOG
+
+  initial begin
+    while (errors < 200) begin
+      @(posedge clk);
+    end
+    fail("stopped after 200 mismatches");
+    finish_run();
+  end
+
+  initial begin
+    #(1000000.0);
+    fail("watchdog: the run did not end within 1 ms");
+    finish_run();
+  end
+
+endmodule

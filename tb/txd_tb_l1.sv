@@ -1,0 +1,241 @@
+// Texture L1 model: returns image beats in request order under return credits.
+module txd_tb_l1 (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         l1_req_valid,
+  output logic         l1_req_ready,
+  input  logic [39:0]  l1_req_data,
+  output logic         l1_ret_valid,
+  output logic [255:0] l1_ret_data,
+  input  logic         l1_ret_credit
+);
+  import txd_ref_pkg::*;
+  import txd_tb_pkg::*;
+
+  // SETTINGS
+
+  int ready_percent;       // l1_req_ready high in this share of cycles
+  int stall_percent;       // chance a cycle starts a long stretch of l1_req_ready low
+  int pause_percent;       // chance of no beat in a cycle that could have one
+  int latency_low;         // request to first beat, in cycles
+  int latency_high;
+
+  // STATE
+
+  typedef struct packed {
+    logic [37:0] address;
+    logic [37:0] request;
+    logic        last;
+    longint      due;
+  } beat_t;
+
+  beat_t  queue [$];
+  int     credits;
+  int     stall_left;
+  bit     request_held;
+  logic [39:0] request_data_held;
+  bit     returning;
+  int     credit_pulses;       // pulses since the last rise of rst_n
+  longint last_credit_cycle;
+  int     high_samples;
+  longint last_due;
+  bit     seeded;
+
+  initial begin
+    ready_percent = 100;
+    stall_percent = 0;
+    pause_percent = 0;
+    latency_low = 2;
+    latency_high = 8;
+    credits = 0;
+    stall_left = 0;
+    request_held = 0;
+    request_data_held = '0;
+    returning = 0;
+    credit_pulses = 0;
+    last_credit_cycle = 0;
+    high_samples = 0;
+    last_due = 0;
+    seeded = 0;
+    l1_req_ready = 1'b0;
+    l1_ret_valid = 1'b0;
+    l1_ret_data = '0;
+  end
+
+  // MONITOR AND DRIVER
+
+  always @(posedge clk) begin
+    logic [37:0] address;
+    int beats;
+    beat_t beat;
+    bit transfer;
+
+    if (!seeded) begin
+      seed_process(4);
+      seeded = 1;
+    end
+    if (!rst_n) begin
+      // the L1 drops its requests and credits with rst_n
+      queue.delete();
+      credits = 0;
+      request_held = 0;
+      returning = 0;
+      credit_pulses = 0;
+      high_samples = 0;
+      last_due = 0;
+      l1_ret_valid <= 1'b0;
+      l1_ret_data <= random_beat();
+      l1_req_ready <= chance(50);
+    end else begin
+      high_samples++;
+
+      if (reset_acted && (l1_req_valid !== 1'b0 && l1_req_valid !== 1'b1)) begin
+        fail("l1_req_valid is unknown");
+      end
+      if (reset_acted && (l1_ret_credit !== 1'b0 && l1_ret_credit !== 1'b1)) begin
+        fail("l1_ret_credit is unknown");
+      end
+
+      // CREDITS
+      if (l1_ret_credit === 1'b1) begin
+        if (high_samples <= 2) begin
+          fail("l1_ret_credit pulsed before the reset had ended");
+        end
+        credits++;
+        credit_pulses++;
+        if (credit_pulses >= 2 && credit_pulses <= 4 && last_credit_cycle != cycle - 1) begin
+          fail($sformatf("reset credit %0d came %0d cycles after the one before", credit_pulses,
+                         cycle - last_credit_cycle));
+        end
+        last_credit_cycle = cycle;
+        if (credits > 4) begin
+          fail($sformatf("the L1 holds %0d credits, more than the four return entries", credits));
+        end
+      end
+      if (credit_pulses < 4 && high_samples == 64) begin
+        fail($sformatf("only %0d credits within 64 cycles of the reset", credit_pulses));
+      end
+
+      // BEAT TAKEN IN THE CYCLE JUST ENDED
+      if (returning) begin
+        beats_outstanding--;
+        last_beat_cycle = cycle;
+      end
+
+      // REQUEST
+      transfer = (l1_req_valid === 1'b1) && l1_req_ready;
+      if (request_held && l1_req_valid !== 1'b1) begin
+        fail("l1_req_valid fell before its transfer");
+      end
+      if (request_held && l1_req_valid === 1'b1 && l1_req_data !== request_data_held) begin
+        fail("l1_req_data changed while valid and not ready");
+      end
+      if (l1_req_valid === 1'b1 && $isunknown(l1_req_data)) begin
+        fail("l1_req_data is unknown while valid");
+      end
+      request_held = (l1_req_valid === 1'b1) && !l1_req_ready;
+      request_data_held = l1_req_data;
+
+      if (transfer) begin
+        address = l1_req_data[37:0];
+        beats = int'(l1_req_data[39:38]) + 1;
+        check_request(address, beats);
+        last_request_cycle = cycle;
+        request_cycle[address] = cycle;
+        beats_outstanding += beats;
+        if (beats_outstanding > 4) begin
+          fail($sformatf("%0d beats requested and not returned, more than the four return entries",
+                         beats_outstanding));
+        end
+        for (int b = 0; b < beats; b++) begin
+          beat.address = address + 38'(b);
+          beat.request = address;
+          beat.last = (b == beats - 1);
+          beat.due = cycle + longint'(random_range(latency_low, latency_high));
+          if (beat.due <= last_due) begin
+            beat.due = last_due + 1;
+          end
+          last_due = beat.due;
+          queue.push_back(beat);
+        end
+      end
+
+      // NEXT BEAT
+      returning = 0;
+      if (queue.size() > 0 && queue[0].due <= cycle && credits > 0 && !chance(pause_percent)) begin
+        beat = queue.pop_front();
+        credits--;
+        returning = 1;
+        l1_ret_valid <= 1'b1;
+        l1_ret_data <= read_beat(beat.address);
+        if (beat.last && legal_beats.exists(beat.request) && legal_beats[beat.request] > 1) begin
+          fill_last_beat_cycle[beat.request] = cycle + 1;
+        end
+      end else begin
+        l1_ret_valid <= 1'b0;
+        l1_ret_data <= random_beat();
+      end
+
+      // NEXT READY
+      if (stall_left > 0) begin
+        stall_left--;
+        l1_req_ready <= 1'b0;
+      end else if (chance(stall_percent)) begin
+        stall_left = random_range(10, 60);
+        l1_req_ready <= 1'b0;
+      end else begin
+        l1_req_ready <= chance(ready_percent);
+      end
+    end
+  end
+
+  // REQUEST CHECKS
+
+  function automatic void check_request(logic [37:0] address, int beats);
+    logic [37:0] line;
+    if (beats > 3) begin
+      fail($sformatf("L1 request for %0d beats at %h", beats, address));
+      return;
+    end
+    if (!legal_beats.exists(address)) begin
+      fail($sformatf("L1 request at %h, neither a header line nor a group of any surface", address));
+      return;
+    end
+    if (legal_beats[address] != beats) begin
+      fail($sformatf("L1 request for %0d beats at %h, where %0d are due", beats, address, legal_beats[address]));
+    end
+    if (!needed.exists(address) || needed[address] <= 0) begin
+      fail($sformatf("L1 request at %h, which no quad in flight reads", address));
+    end
+
+    if (beats == 1) begin
+      header_requests++;
+      if (header_waiting.exists(address)) begin
+        header_waiting[address]++;
+      end else begin
+        header_waiting[address] = 1;
+      end
+      return;
+    end
+
+    group_requests++;
+    if (fills_waiting.exists(address)) begin
+      fills_waiting[address]++;
+    end else begin
+      fills_waiting[address] = 1;
+    end
+    fill_request_cycle[address] = cycle;
+
+    // a group address comes from its header, so the header line was fetched and counted before it
+    line = line_of_group[address];
+    if (header_waiting.exists(line) && header_waiting[line] > 0) begin
+      headers_confirmed += unsigned'(header_waiting[line]);
+      header_waiting[line] = 0;
+    end
+    if (drop_done_cycle > 0 && cycle > drop_done_cycle
+        && (!request_cycle.exists(line) || request_cycle[line] < drop_start_cycle)) begin
+      fail($sformatf("group %h fetched with a header line kept through an invalidate or reset", address));
+    end
+  endfunction
+
+endmodule
