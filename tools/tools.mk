@@ -11,6 +11,45 @@ $(SYNTH_NETLIST): $(RTL_FILES) constraints/txd_func.sdc tools/synth.tcl
 	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-04[0-6]|OUT-012" $(SYNTH_DIR)/synth.log || true
 
+# TOOLS
+# These come with the machine and no package registry has them, so CI stops at once where one is missing.
+TOOL_COMMANDS = gatesyn laypnr eqcheck
+
+.PHONY: check-tools
+check-tools:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed" >&2; exit 1; }; \
+	done
+
 # PLACE AND ROUTE
 # laypnr takes OpenROAD's commands and runs the stock flow's steps and the hooks in flow/.
 PNR_EXE = /usr/local/bin/laypnr
+
+# EQUIVALENCE
+# eqcheck proves the placed netlist equal to the RTL with scan_en held at 0, where the scan outputs are not
+# compared: they come off the reference and off a copy of the netlist, with the tap cells, which have no
+# function. The synthesis stages guide the search. eqcheck refuses a path through a symbolic link and inputs in
+# its own folder, so it runs in the resolved folder and reads its inputs from in/.
+EQUIV_DIR = $(BUILD)/equivalence
+EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+  $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(EQUIV_LIB_DIR)/fakeram_256x64.lib
+comma = ,
+
+.PHONY: ci-equivalence
+ci-equivalence: place
+	$(if $(NUM_DECODERS),$(error the equivalence check compares the RTL with its own NUM_DECODERS only))
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in $(EQUIV_DIR)/out
+	gatesyn ref --top txd $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v \
+	  --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/out/ref.log 2>&1 \
+	  || (tail -20 $(EQUIV_DIR)/out/ref.log; exit 1)
+	perl -0pe 's/,\s*scan_out\)/)/; s/output \[15:0\] scan_out;/wire [15:0] scan_out;/; s/^\s*TAPCELL_\w+ \S+ \(\);\n//mg' \
+	  $(PLACED_NETLIST) > $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	( cat tools/eqcheck.yaml; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+	  echo "threads: $(THREADS)" ) > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > out/eqcheck.log 2>&1 \
+	  || (tail -20 out/eqcheck.log; exit 1)
+	grep "Verdict:" $(EQUIV_DIR)/out/eqcheck.log
