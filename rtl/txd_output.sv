@@ -31,6 +31,7 @@ module txd_output (
   logic                          store_put;
   logic                          pop;
   logic                          head_clk;
+  logic [127:0]                  stored_head;
   logic [127:0]                  head_next;
 
   // POP AND HEAD LOAD
@@ -44,7 +45,18 @@ module txd_output (
   assign store_put = filtered_valid & !(head_load & store_empty);
 
   // HEAD
-  assign head_next = store_empty ? filtered_texel : store[read_index];
+  // The select covers the eleven entries alone, so that the unused index values
+  // read 0 rather than past the end of the store.
+  always_comb begin
+    stored_head = '0;
+    for (int entry = 0; entry < STORE_DEPTH; entry++) begin
+      if (read_index == 4'(entry)) begin
+        stored_head = store[entry];
+      end
+    end
+  end
+
+  assign head_next = store_empty ? filtered_texel : stored_head;
 
   txd_clock_gate u_head_gate (
     .clk         (clk),
