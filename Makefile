@@ -7,12 +7,18 @@ FLOW_HOME ?= /opt/orfs/flow
 # since make does not notice a change of this value.
 NUM_DECODERS ?=
 
-include tools/tools.mk
-
 FLOW_DIR = $(abspath $(BUILD)/flow)
 RESULTS = $(FLOW_DIR)/results/asap7/txd/base
 REPORTS = $(FLOW_DIR)/reports/asap7/txd/base
 LOGS = $(FLOW_DIR)/logs/asap7/txd/base
+OBJECTS = $(FLOW_DIR)/objects/asap7/txd/base
+
+# The detailed placement step writes these beside its database.
+PLACED_DEF = $(RESULTS)/3_place.def
+PLACED_NETLIST = $(RESULTS)/3_place.v
+
+include tools/tools.mk
+include tools/checks.mk
 
 # The flow takes the netlist as given, so its own synthesis steps are marked done.
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/steps.mk DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -20,7 +26,10 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/steps.mk DESIGN_CONFIG
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
+SIGNOFF = signoff run -j $(THREADS) signoff/txd.toml
+
 .PHONY: synth floorplan place ci-flow picture clean-flow
+.PHONY: ci ci-signoff ci-early check-layout check-layout-selftest final signoff
 
 synth: $(SYNTH_NETLIST)
 
@@ -56,5 +65,72 @@ clean-flow:
 PICTURE ?= runs/placed.png
 
 picture: place
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$(PICTURE) \
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(PICTURE) \
 	  openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# CI
+# Every part runs even after one fails, so that a run shows all that is wrong, and each part is timed.
+CI_PARTS = ci-signoff ci-flow place ci-equivalence ci-early check-layout check-layout-selftest check-through-bus \
+  check-scan-chains checks-selftest
+
+ci:
+	@passed=0; failed=0; \
+	for part in $(CI_PARTS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$part; then result=passed; passed=$$((passed + 1)); \
+	  else result=FAILED; failed=$$((failed + 1)); fi; \
+	  echo "ci: $$part $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
+
+ci-signoff:
+	$(SIGNOFF) --out $(BUILD)/signoff/txd --only lock,design,bench,mutants
+
+ci-early: place
+	$(SIGNOFF) --out $(BUILD)/signoff/txd.early --early $(PLACED_DEF)
+
+# LAYOUT CHECK
+# The placed design and the flow's own settings, held to the floorplan and scan targets.
+CHECK_LAYOUT = openroad -exit -no_splash -threads 1 scripts/check_layout.tcl
+LAYOUT_CASES = tests/cases/layout
+LAYOUT_SELFTEST = $(BUILD)/check_layout
+
+check-layout: place
+	$(FLOW) vars
+	LAYOUT_DEF=$(PLACED_DEF) FLOW_VARS=$(OBJECTS)/vars.tcl $(CHECK_LAYOUT)
+
+# The check must pass the good case and fail each bad one on exactly the check that the case names. The cases
+# are rebuilt by their generator first and must match the committed ones.
+check-layout-selftest:
+	rm -rf $(LAYOUT_SELFTEST)
+	mkdir -p $(LAYOUT_SELFTEST)/cases
+	tclsh $(LAYOUT_CASES)/make_cases.tcl $(LAYOUT_SELFTEST)/cases
+	for file in $(LAYOUT_SELFTEST)/cases/*; do cmp $$file $(LAYOUT_CASES)/$$(basename $$file) || exit 1; done
+	@passed=0; failed=0; \
+	while read def vars expected; do \
+	  log=$(LAYOUT_SELFTEST)/$${def%.def}.$${vars%.tcl}.log; \
+	  LAYOUT_DEF=$(LAYOUT_CASES)/$$def FLOW_VARS=$(LAYOUT_CASES)/$$vars $(CHECK_LAYOUT) > $$log 2>&1; \
+	  status=$$?; \
+	  others=$$(grep '^FAIL ' $$log | grep -cv "^FAIL $$expected:"); \
+	  if ! grep -q '^check_layout: [0-9]* passed, [0-9]* failed$$' $$log; then verdict="no closing line"; \
+	  elif [ $$expected = pass ]; then [ $$status = 0 ] && verdict=ok || verdict="failed a good layout"; \
+	  elif [ $$status = 0 ]; then verdict="passed a bad layout"; \
+	  elif ! grep -q "^FAIL $$expected:" $$log; then verdict="did not fail $$expected"; \
+	  elif [ $$others != 0 ]; then verdict="failed other checks too"; \
+	  else verdict=ok; fi; \
+	  if [ "$$verdict" = ok ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  echo "$$def $$vars $$expected: $$verdict"; \
+	done < $(LAYOUT_CASES)/cases.txt; \
+	echo "check-layout-selftest: $$passed passed, $$failed failed"; \
+	[ $$failed = 0 ] && [ $$passed -gt 0 ]
+
+# SIGN-OFF
+# The whole sign-off reads the routed layout, which no target builds yet.
+final:
+	@echo "final: clock tree synthesis, routing and the final report have no target yet, so" \
+	  "$(RESULTS)/6_final.def and 6_final.gds can't be built" >&2
+	@exit 1
+
+signoff: final
+	$(SIGNOFF)

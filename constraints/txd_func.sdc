@@ -55,6 +55,17 @@ set_input_delay {*}$outside -min 0 $lsu_inputs
 set_output_delay {*}$outside -max 400 $lsu_outputs
 set_output_delay {*}$outside -min 0 $lsu_outputs
 
+# SCAN PORTS
+# The specification budgets the scan ports only in the scan modes. Here scan_en holds the chains still, but the
+# last register of each chain still drives scan_out and scan_in still reaches the first one's SI pin, so both get
+# 40% of the core clock period, the share that the scan modes give, and no endpoint is left untimed.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 400 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 400 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+
 # REGISTER RING
 set ring_outside [at_mean_arrival ring_clk]
 set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data[*]}]

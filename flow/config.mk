@@ -30,13 +30,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # FLOORPLAN
-# The outline is 232 um by 145 um, 1.6:1, for 46% starting utilization (runs/synth_decoders.rst). The core is
-# inset by 2.16 um, eight rows, so that macro rows and the M4 tracks of the SRAM pins line up, and holds 521
-# rows of 4216 sites.
-export DIE_AREA = 0 0 232.0 145.0
-export CORE_AREA = 2.16 2.16 229.824 142.83
+# The core is 4,344 sites by 537 rows (234.576 um by 144.99 um), inset by 2.16 um on every side, eight rows, so
+# that macro rows and the M4 tracks of the SRAM pins line up. That gives 46% starting utilization with scan flops
+# in, and a die of 238.896 um by 149.31 um, 1.6:1 (doc/floorplan.rst).
+export DIE_AREA = 0 0 238.896 149.31
+export CORE_AREA = 2.16 2.16 236.736 147.15
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
-export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/regions.tcl
+# Scan flip-flops replace the plain ones right after the floorplan, so that placement sees their real size.
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 1.08
@@ -47,4 +48,6 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Chains are stitched by location once global placement has put the flip-flops down, ahead of repair.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_report.tcl

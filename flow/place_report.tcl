@@ -16,10 +16,12 @@ report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_c
 report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 \
   > $::env(REPORTS_DIR)/3_placed_hold.rpt
 
-# CELLS AND AREA
+# CELLS, AREA AND SLACK BY UNIT
 source $::env(TXD_FLOW_DIR)/units.tcl
 report_units
 report_design_area
+report_unit_slack setup slow
+report_unit_slack hold fast
 
 # THROUGH BUS
 source $::env(TXD_FLOW_DIR)/through_bus.tcl
@@ -33,5 +35,7 @@ foreach {stage ports} {first lsu_in_* second lsu_out_*} {
     [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
 }
 
-# LAYOUT FOR PICTURES
+# LAYOUT AND NETLIST
+# Pictures, the layout checks and the equivalence check read these, since other tools can't read this database.
 write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog $::env(RESULTS_DIR)/3_place.v

@@ -463,6 +463,10 @@ foreach sink $sinks {
   [lindex $sink 0] connect $root_net
 }
 
+# SUPPLIES
+# The grid was built before placement, so the cells added here join it now.
+global_connect
+
 # REPORT
 set lengths [lmap entry $report { lindex $entry 1 }]
 puts "scan stitch: [llength $chains] chains of [tcl::mathfunc::min {*}$lengths] to\

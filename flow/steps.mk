@@ -1,4 +1,6 @@
 # Steps rerun when the project's own hooks for them change, beside the inputs that the flow tracks itself.
-$(RESULTS_DIR)/2_1_floorplan.odb: $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/regions.tcl \
-  $(PROJECT_DIR)/flow/through_bus.tcl $(PROJECT_DIR)/flow/rc.tcl
+$(RESULTS_DIR)/2_1_floorplan.odb: $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/post_floorplan.tcl \
+  $(PROJECT_DIR)/flow/scan_swap.tcl $(PROJECT_DIR)/flow/regions.tcl $(PROJECT_DIR)/flow/through_bus.tcl \
+  $(PROJECT_DIR)/flow/rc.tcl
+$(RESULTS_DIR)/3_3_place_gp.odb: $(PROJECT_DIR)/flow/scan_stitch.tcl
 $(RESULTS_DIR)/3_5_place_dp.odb: $(PROJECT_DIR)/flow/place_report.tcl $(PROJECT_DIR)/flow/units.tcl

@@ -99,10 +99,9 @@ run_check outline {
 }
 
 # UTILIZATION
-# The starting figure is that of the synthesized netlist, so scan flip-flops count
-# at the area of the flip-flops they replaced, and the cells that scan stitching
-# and port buffering add are left out. The margin covers the outline's snap to
-# the site grid and the cells that placement resizes or adds.
+# The starting figure is that of the netlist after the scan swap, so the cells
+# that scan stitching and port buffering add are left out. The margin covers the
+# outline's snap to the site grid and the cells that placement resizes or adds.
 run_check utilization {
   set start 0.0
   set placed 0.0
@@ -116,10 +115,6 @@ run_check utilization {
     set placed [expr { $placed + $area }]
     if { [regexp {^scan_} [$inst getName]] || [regexp {^(input|output)[0-9]+$} [$inst getName]] } {
       continue
-    }
-    if { [regexp {^SDFHx([0-9])_(ASAP7_75t_[A-Z]+)$} [$master getName] -> size flavor] } {
-      set master [[ord::get_db] findMaster DFFHQNx${size}_$flavor]
-      set area [expr { [microns [$master getWidth]] * [microns [$master getHeight]] }]
     }
     set start [expr { $start + $area }]
   }

@@ -27,6 +27,16 @@ sdc = ["constraints/txd_capture.sdc"]
 name = "fakeram_256x64"
 model = ["model/fakeram_256x64.sv"]
 
+# SCAN PORT BUDGETS IN FUNCTIONAL MODE
+# The specification budgets the scan ports only in the scan modes. In func the chains stand still, but scan_in
+# still reaches the first SI pin of each chain and the chain's last register drives scan_out, so the ports get the
+# scan modes' share of 40% of the func clock period, and no endpoint is left untimed.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -72,17 +82,18 @@ modes = ["shift", "capture"]
 reason = "the tester drives clk and ring_clk from one 100 MHz source in the scan modes, so these paths are timed as ordinary paths between related clocks"
 
 # POWER
-# The chip's bumps land on every second M9 strap of each rail, 43.2 um apart along x, in rows 43.2 um apart,
-# with the VSS columns set between the VDD columns. Feeding every strap would not model the chip.
+# The chip's bumps land on every second M9 strap of each rail, 43.2 um apart along x, in three rows 43.2 um apart
+# about the die's centre line, with the VSS columns set between the VDD columns. Feeding every strap would not
+# model the chip.
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 sources.VDD = [
-  ["M9", 9.36, 28.3], ["M9", 52.56, 28.3], ["M9", 95.76, 28.3], ["M9", 138.96, 28.3], ["M9", 182.16, 28.3], ["M9", 225.36, 28.3],
-  ["M9", 9.36, 71.5], ["M9", 52.56, 71.5], ["M9", 95.76, 71.5], ["M9", 138.96, 71.5], ["M9", 182.16, 71.5], ["M9", 225.36, 71.5],
-  ["M9", 9.36, 114.7], ["M9", 52.56, 114.7], ["M9", 95.76, 114.7], ["M9", 138.96, 114.7], ["M9", 182.16, 114.7], ["M9", 225.36, 114.7],
+  ["M9", 9.36, 31.5], ["M9", 52.56, 31.5], ["M9", 95.76, 31.5], ["M9", 138.96, 31.5], ["M9", 182.16, 31.5], ["M9", 225.36, 31.5],
+  ["M9", 9.36, 74.7], ["M9", 52.56, 74.7], ["M9", 95.76, 74.7], ["M9", 138.96, 74.7], ["M9", 182.16, 74.7], ["M9", 225.36, 74.7],
+  ["M9", 9.36, 117.9], ["M9", 52.56, 117.9], ["M9", 95.76, 117.9], ["M9", 138.96, 117.9], ["M9", 182.16, 117.9], ["M9", 225.36, 117.9],
 ]
 sources.VSS = [
-  ["M9", 27.76, 28.3], ["M9", 70.96, 28.3], ["M9", 114.16, 28.3], ["M9", 157.36, 28.3], ["M9", 200.56, 28.3],
-  ["M9", 27.76, 71.5], ["M9", 70.96, 71.5], ["M9", 114.16, 71.5], ["M9", 157.36, 71.5], ["M9", 200.56, 71.5],
-  ["M9", 27.76, 114.7], ["M9", 70.96, 114.7], ["M9", 114.16, 114.7], ["M9", 157.36, 114.7], ["M9", 200.56, 114.7],
+  ["M9", 27.76, 31.5], ["M9", 70.96, 31.5], ["M9", 114.16, 31.5], ["M9", 157.36, 31.5], ["M9", 200.56, 31.5],
+  ["M9", 27.76, 74.7], ["M9", 70.96, 74.7], ["M9", 114.16, 74.7], ["M9", 157.36, 74.7], ["M9", 200.56, 74.7],
+  ["M9", 27.76, 117.9], ["M9", 70.96, 117.9], ["M9", 114.16, 117.9], ["M9", 157.36, 117.9], ["M9", 200.56, 117.9],
 ]

@@ -1,0 +1,10 @@
+# Written by tests/cases/checks/make_cases.tcl.
+set env(PLATFORM_DIR) "$::env(FLOW_HOME)/platforms/asap7"
+set env(TECH_LEF) "$::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef"
+set env(SC_LEF) "$::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef"
+set env(ADDITIONAL_LEFS) "$::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef"
+set env(SLOW_LIB_FILES) "$::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+set env(FAST_LIB_FILES) "$::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib.gz $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+set env(LAYER_PARASITICS_FILE) "flow/rc.tcl"
+set env(MIN_ROUTING_LAYER) "M2"
+set env(MAX_ROUTING_LAYER) "M8"
