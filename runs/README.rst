@@ -37,5 +37,7 @@ Records
 - ``synth_decoders.rst``: trial synthesis with two, three and four decoders, the choice of ``NUM_DECODERS`` and
   the outline.
 - ``place_1.rst``: the first placement of the design, the power grid's via stack and the placement checks.
+- ``place_2.rst``: placement with the scan chains in, the outline resized for 46% with scan, and the first run of
+  the CI checks on a placed design.
 
-``placed.png`` is drawn by ``make picture`` from the placed DEF of the newest run in the table.
+``placed.png`` is drawn by ``make picture`` from the placed DEF of the newest run in the table (``place-2``).

@@ -1,0 +1,188 @@
+Floorplan
+=========
+
+``txd`` is a rectangle of 238.896 um by 149.31 um, long side west to east, with the eight texel banks in two groups
+about the centre, the crossbar and tap registers between them, and the header cache on the south edge. The scripts
+in ``flow/`` find every macro and port by query and place them from the core's outline, so the positions below
+follow from the outline and the rules given here. The figures come from run ``place-2`` (``runs/place_2.rst``).
+
+Outline
+-------
+
+The outline is set for 46% starting utilization: the standard cells of the netlist after the scan swap, plus the
+nine SRAMs, over the core. The scan swap replaces every ``DFFHQN`` flip-flop by the ``SDFH`` of the same drive,
+which is 0.27 um wider, so it adds 0.0729 um2 for each of the 12,243 registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells of the synthesized netlist (Liberty)
+     - 8,433.5
+   * - scan swap, 12,243 x 0.0729
+     - 892.5
+   * - nine SRAMs, 16.72 um by 42 um each
+     - 6,320.2
+   * - together
+     - 15,646.2
+   * - core for 46%
+     - 34,013.5
+
+The core is inset by 2.16 um (eight rows) on every side, so that macro corners on 2.16 um steps from the core's
+origin put every SRAM pin on an M4 track. With a core of height h, a die of 1.6:1 needs a core width of
+1.6 h + 2.592 um, and h = 144.99 um gives the area above. Snapped to whole rows and sites, that is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - 4,344 sites by 537 rows, 234.576 um by 144.99 um, 34,011.2 um2, origin at (2.16, 2.16)
+   * - die
+     - 238.896 um by 149.31 um, 35,669.6 um2, 1.600:1
+   * - starting utilization
+     - 15,646.2 / 34,011.2 = 46.0%
+
+The flow's floorplan reports 15,647 um2 at 46% just after the scan swap, and 14,754 um2 before it. Taps add 120 um2
+(46.4%). The outline is in ``flow/config.mk``.
+
+Macros
+------
+
+Banks of x[1] = 0 (0, 2, 4, 6) sit west of the centre line at x = 119.448 um and banks of x[1] = 1 east of it. Each
+group is an inner and an outer column of two banks, and every bank faces its pins, which are all on one edge, to the
+centre, so the west group is mirrored. The lower banks start 32.4 um above the core's south edge, which leaves the
+south strip to the miss unit, the decoders and the through bus. Each upper bank starts on the first 2.16 um step
+above the top of its lower one, 1.2 um higher. Origins are the lower left corners, in um from the die's corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - x
+     - y
+     - orientation
+   * - banks 4 and 6 (west, outer column)
+     - 54.0
+     - 34.56 and 77.76
+     - mirrored (MY)
+   * - banks 0 and 2 (west, inner column)
+     - 75.6
+     - 34.56 and 77.76
+     - mirrored (MY)
+   * - banks 1 and 3 (east, inner column)
+     - 146.88
+     - 34.56 and 77.76
+     - R0
+   * - banks 5 and 7 (east, outer column)
+     - 168.48
+     - 34.56 and 77.76
+     - R0
+   * - header cache
+     - 110.16
+     - 2.16
+     - R0
+
+- The crossbar gap between the inner columns is 54.56 um wide, and the strip above the banks is 27.4 um high.
+- The channel between the columns of a group is 4.88 um wide. The outer column's wires reach the centre through it
+  and over the inner column on M6.
+- The header cache is flush with the core's south edge below the crossbar gap, with its pins to the west where the
+  miss unit sits, so no short rows are left under it.
+
+Keep-outs
+---------
+
+Rows stop 2.0 um beside and 1.08 um above and below every macro (``MACRO_ROWS_HALO_X``, ``MACRO_ROWS_HALO_Y``), so the
+channels between the columns hold no rows. Row pieces shorter than 14 um beside a macro are dropped, since they
+would get no tap. The layout check holds every placed cell out of these keep-outs.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - place
+   * - ``clk``, ``rst_n``
+     - north
+     - M5
+     - at the centre
+   * - ``quad_in_*``
+     - north
+     - M5
+     - west half, x = 21.5 to 114.1 um, 0.48 um pitch
+   * - ``quad_out_*``
+     - north
+     - M5
+     - east half, x = 124.2 to 186.2 um, 0.48 um pitch
+   * - ``l1_*``
+     - south
+     - M5
+     - below the miss unit, x = 61.8 to 176.7 um, 0.384 um pitch
+   * - ``test_mode``, ``scan_*``
+     - south
+     - M5
+     - east of the L1 ports, x = 181.8 to 197.7 um
+   * - ``lsu_in_*``
+     - west
+     - M4
+     - y = 4.332 to 30.348 um, 0.096 um pitch
+   * - ``lsu_out_*``
+     - east
+     - M4
+     - the same heights and bit order as ``lsu_in_*``
+   * - ``ring_*``
+     - west
+     - M4
+     - y = 60.5 to 79.5 um, 0.192 um pitch
+
+Through-bus band
+----------------
+
+The through bus enters and leaves in a band of the south strip, from the core's south edge to 30.24 um above it,
+below the banks and clear of the crossbar. Its first stage is held to the western third of the core
+(x = 2.16 to 80.35 um) and its second stage to the eastern third (x = 158.54 to 236.74 um) by placement regions over
+the band. Other cells may use the regions too. In ``place-2`` the first stage was placed from x = 70.1 to 79.0 um and
+the second from x = 158.5 to 218.8 um.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps for the via stack
+     - 0.12
+     - 5.4
+   * - M6
+     - straps for the via stack
+     - 0.288
+     - 5.4
+   * - M8
+     - mesh, between the M6 pairs
+     - 1.6
+     - 21.6
+   * - M9
+     - mesh and the block's supply pins
+     - 1.6
+     - 21.6
+
+Via stacks from M5 to M8 join the mesh to the lower grid. The M8 straps lie between the M6 pairs, so every crossing
+gets its stack on both nets (``runs/place_1.rst``). The SRAMs' M4 supply bars are picked up by the M5 straps above them. The M9 straps of VDD stand
+at x = 9.36 + 21.6 k um and those of VSS at x = 6.16 + 21.6 k um, eleven of each. The static drop is judged with the
+chip's bumps on every second M9 strap of each rail, in three rows 43.2 um apart about the die's centre line
+(``signoff/txd.toml``).
