@@ -125,6 +125,53 @@ Units
 
 SRAMs, clock gates and synchronizers sit behind ``txd_sram_256x64``, ``txd_clock_gate`` and ``txd_sync``.
 
+Size and decoder count
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the whole RTL (run ``synth-decoders``, ``runs/synth_decoders.rst``) counted cells with two,
+three and four decoders. Each decoder costs about 4,300 cells, and two decoders give 55,449 cells, the nearest to
+the planned 50,000, so ``NUM_DECODERS`` is 2 and the fill rate is half a block a cycle. A fifth or sixth decoder
+would add no fill rate, because eight single-port banks take one block a cycle, so only 2 to 4 were tried.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells (two decoders)
+   * - filter
+     - 11,052
+   * - tags
+     - 8,486
+   * - decoders (two)
+     - 7,395
+   * - miss unit
+     - 6,676
+   * - crossbar
+     - 5,255
+   * - bank scheduler
+     - 3,377
+   * - registers
+     - 2,829
+   * - footprint
+     - 2,656
+   * - output queue
+     - 2,553
+   * - texel store
+     - 2,103
+   * - top level (reset synchronizers and buffers)
+     - 1,039
+   * - request input
+     - 975
+   * - through bus
+     - 816
+   * - ring node
+     - 237
+   * - total
+     - 55,449
+
+The plan's estimates were low for the tags (64 entries of 26 bits with five comparators each), the miss unit
+(1,024 return-buffer flops and 1,088 header-tag flops) and the registers (1,184 descriptor flops).
+
 Pipeline
 --------
 
