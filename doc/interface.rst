@@ -356,7 +356,9 @@ changed as follows. The ring's frame path is never reset.
      - refused
 
 An access is open from its taken answer until the core domain has performed it, which takes a few ``ring_clk``
-cycles. Reads are performed at once. A write, whatever its address, waits until the core domain is quiet: no quad in
+cycles. Reads are performed at once: a read samples its register no later than six ``clk`` cycles after the node
+sends its taken answer (two for the request's synchronizer, one to start, and margin), which bounds the value that
+a counter read can return. A write, whatever its address, waits until the core domain is quiet: no quad in
 its front end (request buffer excepted), no pass being scheduled and no fill open. Meanwhile the block takes no further
 quads into its pipeline, and ``quad_in_ready`` falls once the request buffer is full.
 

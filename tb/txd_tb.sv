@@ -399,6 +399,8 @@ module txd_tb;
     int gaps;
     int most_waiting;
     int unsigned accepted_before;
+    int timed_before;
+    logic [31:0] value;
 
     force_ready = 1;
     add_surface(3, 256, 256, 1, 0);
@@ -416,6 +418,22 @@ module txd_tb;
     txd_wait::drained(10000);
     check_accepts(10, "hits with ready high");
     check_spacing(10, "hits with ready high");
+
+    // QUAD_COUNT read while one quad a cycle leaves
+    for (int q = 0; q < 600; q++) begin
+      send_quad(txd_bench::quad_clean(regions[random_below(3)]), 14);
+    end
+    timed_before = ring.reads_timed;
+    while (source_queue.size() > 60) begin
+      ring.read_register(8'h48, value);
+    end
+    txd_wait::drained(10000);
+    check_accepts(14, "hits with QUAD_COUNT reads");
+    if (ring.reads_timed - timed_before < 4) begin
+      fail($sformatf("bench: only %0d QUAD_COUNT reads during the stream", ring.reads_timed - timed_before));
+    end
+    $display("hits with QUAD_COUNT reads: %0d reads bounded by the quads returned %0d cycles after the taken answer",
+             ring.reads_timed - timed_before, ring.READ_CYCLES);
 
     // a stall of the output with the queue full, then one quad a cycle again
     for (int q = 0; q < 300; q++) begin
@@ -545,6 +563,10 @@ module txd_tb;
     int x [3];
     int y [3];
     int side [3];
+    int column;
+    int row;
+    int wrong;
+    int unsigned requests_before;
 
     l1.latency_low = 5;
     l1.latency_high = 40;
@@ -585,6 +607,29 @@ module txd_tb;
     l1.ready_percent = 100;
     l1.latency_low = 2;
     l1.latency_high = 8;
+
+    // Tiles A and B, 32 columns apart, share a line of the header cache. For every line, groups of A, A, B, B and A
+    // one at a time: the second group of each tile finds the header resident, and the others fetch it.
+    add_surface(12, 1024, 128, 0, 0);
+    wrong = 0;
+    for (int line = 0; line < 64; line++) begin
+      requests_before = header_requests;
+      for (int n = 0; n < 5; n++) begin
+        column = 16 * (4 * (line % 8) + ((n == 2 || n == 3) ? 32 : 0)) + 8 * (n % 2) + 2;
+        row = 16 * (line / 8) + 8 * (n / 4) + 2;
+        send_quad(txd_bench::quad_grid(12, column, row, 1), 45);
+        txd_wait::drained(20000);
+      end
+      txd_wait::quiet(4);
+      if (header_requests - requests_before != 3) begin
+        wrong++;
+        if (wrong <= 3) begin
+          fail($sformatf("header cache line %0d: %0d header lines fetched for groups of A, A, B, B and A, not 3", line,
+                         header_requests - requests_before));
+        end
+      end
+    end
+    $display("header cache: 64 lines, each shared by two tiles, %0d fetched the header otherwise than 3 times", wrong);
     probe(txd_bench::group_region(9, 10, 10, 2, 2));
   endtask
 
@@ -593,6 +638,8 @@ module txd_tb;
     int gx;
     int gy;
     region_t recent;
+    logic [191:0] pixels;
+    int unsigned requests_before;
 
     l1.latency_low = 3;
     l1.latency_high = 25;
@@ -600,6 +647,45 @@ module txd_tb;
     force_ready = 1;
     add_surface(7, 2048, 2048, 0, 0);
     add_surface(8, 1024, 1024, 0, 0);
+    add_surface(9, 512, 2048, 0, 0);
+
+    // Groups G0 to G63 fill the 64 slots one at a time, so that the round-robin victim comes back to G0. Pass k
+    // then hits G(2k) and misses its right-hand neighbour, with the victim pointer on the slot that the pass hits.
+    for (int i = 0; i < 64; i++) begin
+      send_quad(txd_bench::quad_grid(9, 16 * (i % 16) + 2, 8 * (128 + i / 16) + 2, 1), 43);
+      txd_wait::drained(20000);
+    end
+
+    // the 64 groups are all resident, so each is a hit
+    txd_wait::quiet(4);
+    requests_before = group_requests;
+    for (int i = 0; i < 64; i++) begin
+      send_quad(txd_bench::quad_grid(9, 16 * (i % 16) + 3, 8 * (128 + i / 16) + 3, 1), 43);
+    end
+    txd_wait::quiet(4);
+    if (group_requests != requests_before) begin
+      fail($sformatf("%0d groups fetched again while all 64 were resident", group_requests - requests_before));
+    end
+
+    for (int k = 0; k < 32; k++) begin
+      gx = 2 * ((2 * k) % 16);
+      gy = 128 + (2 * k) / 16;
+      for (int p = 0; p < 4; p++) begin
+        pixels[48 * p +: 48] = pixel(9, 8 * gx + 7, 8 * gy + 1 + p, random_range(16, 240), $urandom);
+      end
+      send_quad(pixels, 43);
+      txd_wait::drained(20000);
+    end
+
+    // passes at group corners over 100 groups, so that most hit some groups and miss others
+    for (int q = 0; q < 300; q++) begin
+      for (int p = 0; p < 4; p++) begin
+        pixels[48 * p +: 48] = pixel(9, 8 * random_range(21, 30) + 7 - random_below(2), 8 * random_range(21, 30) + 7
+                                     - random_below(2), $urandom, $urandom);
+      end
+      send_quad(pixels, 44);
+    end
+    txd_wait::drained(200000);
 
     // back-to-back quads entering the same new groups, the first missing four groups in one pass
     for (int q = 0; q < 100; q++) begin
@@ -680,6 +766,14 @@ module txd_tb;
     probe(regions[0]);
 
     for (int r = 0; r < 4; r++) begin
+      // random descriptors for the surfaces that no quad uses, for the reset to clear
+      for (int s = 0; s < 16; s++) begin
+        if (s != 1 && s != 2) begin
+          for (int k = 0; k < 3; k++) begin
+            ring.write_register(8'(4 * s + k), $urandom);
+          end
+        end
+      end
       returned_before = quads_returned;
       for (int q = 0; q < 200; q++) begin
         send_quad(txd_bench::quad_any(regions), 0);
@@ -743,6 +837,12 @@ module txd_tb;
       // the descriptors again, with no quad in flight, since a half-written surface is no surface; quads may have
       // read these surfaces at base 0 since the reset
       txd_wait::drained(200000);
+      for (int a = 0; a < 64; a++) begin
+        ring.read_register(8'(a), value);
+      end
+      for (int c = 0; c < 4; c++) begin
+        ring.read_register(8'(8'h48 + c), value);
+      end
       set_surface(1, 1, 512, 512);
       set_surface(2, 2, 256, 256);
       ring.write_register(8'h40, 32'h1);
@@ -751,6 +851,43 @@ module txd_tb;
       end
       txd_wait::drained(200000);
     end
+
+    // in the test modes each reset pin acts past its synchronizers, so the node refuses at once
+    test_mode = 1'b1;
+    fork
+      core_reset_pulse(64);
+      begin
+        @(negedge rst_n);
+        repeat (56) @(posedge clk);
+        test_mode = 1'b0;
+      end
+      begin
+        @(negedge rst_n);
+        repeat (6) @(posedge ring_clk);
+        ring.exchange(2'd0, 8'h04, $urandom, 4'd0, reply);
+        ring.exchange(2'd1, 8'h08, $urandom, 4'd0, reply);
+      end
+    join
+    txd_wait::drained(200000);
+    repeat (8) @(posedge ring_clk);
+    test_mode = 1'b1;
+    fork
+      ring_reset_pulse(16);
+      begin
+        @(negedge ring_rst_n);
+        repeat (14) @(posedge ring_clk);
+        test_mode = 1'b0;
+      end
+      begin
+        @(negedge ring_rst_n);
+        repeat (5) @(posedge ring_clk);
+        ring.exchange(2'd0, 8'h04, $urandom, 4'd0, reply);
+        ring.exchange(2'd1, 8'h08, $urandom, 4'd0, reply);
+      end
+    join
+    repeat (12) @(posedge ring_clk);
+    set_surface(1, 1, 512, 512);
+    set_surface(2, 2, 256, 256);
     check_counters();
     probe(regions[1]);
   endtask
@@ -762,6 +899,7 @@ module txd_tb;
     logic [1:0] status;
     longint answer_edge;
     int delay;
+    int dropped_before;
 
     add_surface(10, 512, 512, 0, 0);
     add_surface(11, 256, 256, 0, 0);
@@ -833,6 +971,35 @@ module txd_tb;
     traffic_on = 0;
     ring.background_percent = 0;
     txd_wait::drained(200000);
+
+    // a write still waiting for the core to be quiet is dropped by ring_rst_n
+    ring.write_register(8'h40, 32'h1);
+    txd_wait::quiet(20);
+    l1.pause_percent = 100;
+    send_quad(txd_bench::quad_clean(regions[0]), 0);
+    txd_wait::fill_open(2000);
+    ring.exchange(2'd1, 8'h3D, $urandom | 32'h1, 4'd0, reply);
+    if (reply[41:40] != 2'd0) begin
+      fail("bench: the write meant to wait for the fill was not taken");
+    end
+    repeat (4) @(posedge ring_clk);
+    ring.exchange(2'd2, 8'h00, $urandom, 4'd0, reply);
+    if (reply[41:40] != 2'd1) begin
+      fail("bench: the write did not wait for the fill");
+    end
+    write_stays_waiting = 1;
+    dropped_before = ring.writes_dropped;
+    ring_reset_pulse(8);
+    repeat (8) @(posedge ring_clk);
+    write_stays_waiting = 0;
+    l1.pause_percent = 0;
+    txd_wait::quiet(20);
+    if (ring.writes_dropped != dropped_before + 1) begin
+      fail("bench: the ring reset did not come while the write waited");
+    end
+    ring.read_register(8'h3D, value);
+    $display("ring reset with a write waiting for a fill: register 3d reads %h afterwards", value);
+
     for (int a = 40; a < 48; a++) begin
       ring.read_register(8'(a), value);
     end
@@ -867,6 +1034,10 @@ module txd_tb;
       for (int r = 0; r < 4; r++) begin
         ring.read_register(8'(4 * s + r), value);
       end
+    end
+    // reads change nothing, so every descriptor reads the same again
+    for (int a = 0; a < 64; a++) begin
+      ring.read_register(8'(a), value);
     end
     for (int n = 0; n < 20; n++) begin
       kind = int'(random_below(3));
@@ -1109,6 +1280,10 @@ module txd_tb;
     int passes [3];
     int count [3];
     int kind;
+    int far;
+    int near;
+    int along;
+    int across;
 
     force_ready = 1;
     for (int s = 1; s <= 4; s++) begin
@@ -1150,6 +1325,25 @@ module txd_tb;
     if (passes[0] != 4 || passes[1] != 4 || passes[2] != 1) begin
       fail("bench: the mixed and wide quads are not window conflicts");
     end
+
+    // Only pixel far reaches a third group row or column, through its second texel, and only pixel near sits one
+    // group lower, so the quad spans three groups and needs a pass for each pixel.
+    for (int q = 0; q < 48; q++) begin
+      far = q % 4;
+      near = (far + 1 + (q / 4) % 3) % 4;
+      for (int p = 0; p < 4; p++) begin
+        along = (p == far) ? 31 : ((p == near) ? random_range(16, 22) : random_range(24, 30));
+        across = random_range(17, 22);
+        pixels[48 * p +: 48] = ((q / 12) % 2 == 0) ? pixel(3, across, along, $urandom, random_range(1, 255))
+                                                   : pixel(3, along, across, random_range(1, 255), $urandom);
+      end
+      schedule = txd_ref::schedule_of(txd_bench::committed_descriptors(), pixels);
+      if (schedule.passes != 4) begin
+        fail("bench: a quad over three group rows or columns is not a window conflict");
+      end
+      send_quad(pixels, 71);
+    end
+    txd_wait::drained(100000);
 
     // streams of each kind
     for (int q = 0; q < 300; q++) begin

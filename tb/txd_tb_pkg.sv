@@ -95,6 +95,12 @@ package txd_tb_pkg;
   int unsigned conflict_low;   // extra bank cycles of returned quads, the smaller reading
   int unsigned conflict_high;  // extra bank cycles of accepted quads, the larger reading
 
+  // quads returned by each recent clk edge, for counter reads bounded in time
+  localparam int HISTORY = 8192;
+  int unsigned returned_at [HISTORY];
+  realtime     edge_time_at [HISTORY];
+  longint      edge_cycle_at [HISTORY];
+
   // REGISTER MODEL
 
   logic [31:0] registers [256];
@@ -104,6 +110,7 @@ package txd_tb_pkg;
   logic [7:0]  open_address;
   logic [31:0] open_data;
   int          state_epoch;
+  bit          write_stays_waiting;  // the bench keeps the core busy, so an open write cannot reach its write cycle
 
   // counter zero points, in the units of each counter's lower and upper bench figure
   longint counter_zero_low [4];
@@ -144,6 +151,17 @@ package txd_tb_pkg;
     endcase
   endfunction
 
+  // quads returned by the last clk edge at or before a time; -1 once that edge has left the history
+  function automatic longint returned_by(realtime limit);
+    longint k;
+    for (k = cycle; k >= 0 && k > cycle - HISTORY + 1; k--) begin
+      if (edge_cycle_at[k % HISTORY] == k && edge_time_at[k % HISTORY] <= limit) begin
+        return longint'(returned_at[k % HISTORY]);
+      end
+    end
+    return -1;
+  endfunction
+
   // rst_n: registers and counters return to zero, every resident group is dropped
   function automatic void core_reset_model();
     for (int a = 0; a < 256; a++) begin
@@ -174,6 +192,12 @@ package txd_tb_pkg;
     drop_start_cycle = 0;
     drop_done_cycle = 0;
     state_epoch = 0;
+    write_stays_waiting = 0;
+    for (int k = 0; k < HISTORY; k++) begin
+      returned_at[k] = 0;
+      edge_time_at[k] = -1.0;
+      edge_cycle_at[k] = -1;
+    end
     open_address = '0;
     open_data = '0;
     source_valid = 0;

@@ -397,6 +397,10 @@ module txd_tb_quads (
       quad_out_ready <= chance(ready_percent);
     end
 
+    returned_at[cycle % HISTORY] = quads_returned;
+    edge_time_at[cycle % HISTORY] = $realtime;
+    edge_cycle_at[cycle % HISTORY] = cycle;
+
     board_size = board.size();
     -> clk_edge;
   end

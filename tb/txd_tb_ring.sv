@@ -19,6 +19,8 @@ module txd_tb_ring (
   localparam logic [1:0] REFUSED = 2'd2;
   localparam logic [1:0] DONE = 2'd3;
 
+  localparam int READ_CYCLES = 6;   // taken answer to the read, 3 for the synchronizer and 3 to perform it
+
   typedef enum int {IDLE, OPEN, MAYBE_WAITING} node_state_t;
 
   // SETTINGS
@@ -53,6 +55,7 @@ module txd_tb_ring (
   logic [31:0] open_value;
   longint      open_edge;
   longint      open_cycle;
+  realtime     open_time;      // ring edge of the taken answer
   bit          open_unsure;
   longint      lower_at_taken [4];
   bit          ring_entry_done;
@@ -65,6 +68,8 @@ module txd_tb_ring (
   int answers_passed;
   int reads_unsure;
   int reads_checked;
+  int reads_timed;
+  int writes_dropped;
   int read_open_max;
   int write_open_max;
 
@@ -99,6 +104,7 @@ module txd_tb_ring (
     open_value = '0;
     open_edge = 0;
     open_cycle = 0;
+    open_time = 0;
     open_unsure = 0;
     ring_entry_done = 0;
     core_entry_done = 0;
@@ -110,6 +116,8 @@ module txd_tb_ring (
     answers_passed = 0;
     reads_unsure = 0;
     reads_checked = 0;
+    reads_timed = 0;
+    writes_dropped = 0;
     read_open_max = 0;
     write_open_max = 0;
     next_state = 0;
@@ -301,6 +309,7 @@ module txd_tb_ring (
     open_value = data;
     open_edge = edges;
     open_cycle = captured_cycle;
+    open_time = $realtime - ring_period;
     open_unsure = 0;
     for (int c = 0; c < 4; c++) begin
       lower_at_taken[c] = captured_lower[c];
@@ -330,6 +339,13 @@ module txd_tb_ring (
     state_epoch++;
   endfunction
 
+  // the open write never reached its write cycle, so the ring reset dropped it
+  function automatic void dropped_write();
+    writes_dropped++;
+    write_open = 0;
+    state_epoch++;
+  endfunction
+
   // the open write may or may not have been performed
   function automatic void unsure_write();
     int c;
@@ -347,6 +363,7 @@ module txd_tb_ring (
   function automatic void check_read(logic [31:0] value);
     longint low;
     longint high;
+    longint bound;
     int c;
     logic [31:0] expected;
     if (open_unsure) begin
@@ -358,6 +375,16 @@ module txd_tb_ring (
       c = int'(open_register - 8'h48);
       low = lower_at_taken[c] - counter_zero_high[c];
       high = counter_upper(c) - counter_zero_low[c];
+      // The core sees the request two to three clk cycles after the taken answer and reads at once, so the value
+      // holds no quad returned more than READ_CYCLES later. A value taken when the acknowledge comes back through
+      // the node's synchronizer would be two ring cycles late.
+      if (c == 0) begin
+        bound = returned_by(open_time + real'(READ_CYCLES) * clk_period);
+        if (bound >= 0 && bound - counter_zero_low[c] < high) begin
+          high = bound - counter_zero_low[c];
+          reads_timed++;
+        end
+      end
       if (low < 0) begin
         low = 0;
       end
@@ -507,7 +534,9 @@ module txd_tb_ring (
     // CHECK THE FRAME CAPTURED AT THE EDGE BEFORE
     if (edges >= 3) begin
       if (captured_ring_entry) begin
-        if (state == OPEN && open_kind == WRITE) begin
+        if (state == OPEN && open_kind == WRITE && write_stays_waiting) begin
+          dropped_write();
+        end else if (state == OPEN && open_kind == WRITE) begin
           unsure_write();
         end
         state = IDLE;
