@@ -1172,10 +1172,61 @@ module txd_tb;
       end
       txd_wait::drained(200000);
     end
+
+    // an invalidate taken while one pass fetches its groups one after another
+    for (int round = 0; round < 4; round++) begin
+      invalidate_in_pass(1, 64 * random_range(0, 6) + 62, 16 * random_range(0, 30) + 14);
+    end
     check_counters();
     l1.latency_low = 2;
     l1.latency_high = 8;
     probe(still);
+  endtask
+
+  // The quad reads four groups of four tiles on four header lines. The invalidate is taken after its first L1
+  // request, so the block can perform it only once the pass has left S with every fill closed. A second copy of
+  // the quad, sent after the done answer, must therefore fetch every header line and group again.
+  task automatic invalidate_in_pass(int surface, int x, int y);
+    logic [191:0] pixels;
+    group_key_t keys [16];
+    int count;
+    int gx;
+    int gy;
+    longint done_cycle;
+    logic [37:0] address [2];
+    string what;
+    descriptor_set_t set;
+
+    txd_wait::quiet(20);
+    ring.write_register(8'h40, 32'h0000_0001);
+    txd_wait::quiet(20);
+    pixels = txd_bench::quad_grid(surface, x, y, 1);
+    send_quad(pixels, 54);
+    txd_wait::fill_open(2000);
+    ring.write_register(8'h40, 32'h0000_0001);
+    done_cycle = cycle;
+    txd_wait::quiet(20);
+    send_quad(pixels, 54);
+    txd_wait::quiet(20);
+
+    set = txd_bench::committed_descriptors();
+    txd_ref::quad_groups(set, pixels, keys, count);
+    if (count != 4) begin
+      fail($sformatf("invalidate in a pass: quad %h reads %0d groups, not 4", pixels, count));
+    end
+    for (int k = 0; k < count; k++) begin
+      gx = int'(keys[k][21:11]);
+      gy = int'(keys[k][10:0]);
+      address[0] = txd_ref::header_line_address(set[keys[k][25:22]], gx >> 1, gy >> 1);
+      address[1] = txd_ref::group_address_xy(set[keys[k][25:22]], gx, gy);
+      for (int a = 0; a < 2; a++) begin
+        if (!request_cycle.exists(address[a]) || request_cycle[address[a]] <= done_cycle) begin
+          what = (a == 0) ? "header line" : "group";
+          fail($sformatf("invalidate in a pass: %s %h of quad %h not fetched after the done answer", what,
+                         address[a], pixels));
+        end
+      end
+    end
   endtask
 
   task automatic run_edges();

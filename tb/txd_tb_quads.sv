@@ -352,7 +352,8 @@ module txd_tb_quads (
         fail("quad_out_texel changed while valid and not ready");
       end
     end
-    returned = quad_out_valid === 1'b1 && quad_out_ready;
+    // Outputs before the first reset has acted come from an unknown start and are not judged.
+    returned = reset_acted && quad_out_valid === 1'b1 && quad_out_ready;
     if (returned) begin
       if (board.size() == 0) begin
         fail($sformatf("filtered quad %h with no quad outstanding", quad_out_texel));
