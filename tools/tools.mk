@@ -25,6 +25,10 @@ check-tools:
 # laypnr takes OpenROAD's commands and runs the stock flow's steps and the hooks in flow/.
 PNR_EXE = /usr/local/bin/laypnr
 
+# laypnr's tree builder spends skew on slack unless -max_skew bounds it, so the tree is held to 25 ps. The flow's
+# CTS_ARGS in flow/config.mk takes these options on.
+export PNR_CTS_ARGS = -max_skew 25
+
 # EQUIVALENCE
 # eqcheck proves the placed netlist equal to the RTL with scan_en held at 0, where the scan outputs are not
 # compared: they come off the reference and off a copy of the netlist, with the tap cells, which have no
