@@ -28,8 +28,8 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/steps.mk DESIGN_CONFIG
 
 SIGNOFF = signoff run -j $(THREADS) signoff/txd.toml
 
-.PHONY: synth floorplan place ci-flow picture clean-flow
-.PHONY: ci ci-signoff ci-early check-layout check-layout-selftest final signoff
+.PHONY: synth floorplan place cts route ci-flow picture clean-flow
+.PHONY: ci ci-signoff ci-early check-layout check-layout-selftest final gds handoff picture-routed signoff
 
 synth: $(SYNTH_NETLIST)
 
@@ -45,6 +45,12 @@ floorplan: $(RESULTS)/1_2_yosys.v
 
 place: $(RESULTS)/1_2_yosys.v
 	$(FLOW) place
+
+cts: $(RESULTS)/1_2_yosys.v
+	$(FLOW) cts
+
+route: $(RESULTS)/1_2_yosys.v
+	$(FLOW) route
 
 # Any one step of the flow, such as flow-2_2_floorplan_macro or flow-3_3_place_gp. Each step saves its database,
 # and a step reruns only when one before it has changed.
@@ -126,11 +132,42 @@ check-layout-selftest:
 	[ $$failed = 0 ] && [ $$passed -gt 0 ]
 
 # SIGN-OFF
-# The whole sign-off reads the routed layout, which no target builds yet.
-final:
-	@echo "final: clock tree synthesis, routing and the final report have no target yet, so" \
-	  "$(RESULTS)/6_final.def and 6_final.gds can't be built" >&2
-	@exit 1
+# Routing, fill and the final report with extracted parasitics at each corner, then the GDS. Sign-off reads
+# the DEF, since its own tools can't read the router's database.
+FINAL_DEF = $(RESULTS)/6_final.def
+FINAL_GDS = $(RESULTS)/6_final.gds
 
-signoff: final
+final: $(RESULTS)/1_2_yosys.v
+	$(FLOW) finish
+
+gds: final
+	$(FLOW) gds
+
+# A picture of the routed layout, drawn by OpenROAD from the final DEF.
+ROUTED_PICTURE ?= runs/routed.png
+
+picture-routed: final
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(ROUTED_PICTURE) \
+	  openroad -exit flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1
+
+# Views for the chip: GDS, DEF, LEF, netlist, parasitics, constraints and a timing model at each corner.
+HANDOFF = $(abspath $(BUILD)/handoff)
+
+handoff: gds
+	$(FLOW) vars
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(FINAL_GDS) $(HANDOFF)/txd.gds
+	cp $(FINAL_DEF) $(HANDOFF)/txd.def
+	cp $(RESULTS)/6_final.v $(HANDOFF)/txd.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/txd.spef
+	cp constraints/txd_func.sdc constraints/txd_shift.sdc constraints/txd_capture.sdc $(HANDOFF)
+	grep -v set_driving_cell constraints/txd_func.sdc > $(HANDOFF)/txd_views.sdc
+	for corner in slow fast; do \
+	  FLOW_VARS=$(OBJECTS)/vars.tcl HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) \
+	    $(PNR_EXE) -exit -no_splash -threads $(THREADS) flow/handoff.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
+	done
+
+signoff: gds
 	$(SIGNOFF)

@@ -51,3 +51,22 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Chains are stitched by location once global placement has put the flip-flops down, ahead of repair.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_report.tcl
+
+# CLOCK TREE
+# Large LVT buffers on the M5 wire model (flow/rc.tcl) keep the insertion delay short. The router's own options
+# for the tree, such as its skew limit, come from tools/tools.mk. Timing repair waits for the SRAM branch and for
+# the constraints read again with the tree built, both in POST_CTS_TCL.
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L $(PNR_CTS_ARGS)
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
+# ROUTING
+# Signals use M2 to M7 and clocks M4 to M7 (the platform's MIN_CLK_ROUTING_LAYER), M8 and M9 carry only the grid.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_post.tcl
+
+# FINAL REPORT
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_post.tcl

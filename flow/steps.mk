@@ -4,3 +4,9 @@ $(RESULTS_DIR)/2_1_floorplan.odb: $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/f
   $(PROJECT_DIR)/flow/rc.tcl
 $(RESULTS_DIR)/3_3_place_gp.odb: $(PROJECT_DIR)/flow/scan_stitch.tcl
 $(RESULTS_DIR)/3_5_place_dp.odb: $(PROJECT_DIR)/flow/place_report.tcl $(PROJECT_DIR)/flow/units.tcl
+$(RESULTS_DIR)/4_1_cts.odb: $(PROJECT_DIR)/flow/cts_pre.tcl $(PROJECT_DIR)/flow/cts_post.tcl \
+  $(PROJECT_DIR)/flow/clock_arrival.tcl
+$(RESULTS_DIR)/5_1_grt.odb: $(PROJECT_DIR)/flow/grt_pre.tcl $(PROJECT_DIR)/flow/grt_post.tcl \
+  $(PROJECT_DIR)/flow/stage_report.tcl
+$(LOG_DIR)/6_report.log: $(PROJECT_DIR)/flow/final_post.tcl $(PROJECT_DIR)/flow/stage_report.tcl \
+  $(PROJECT_DIR)/flow/clock_arrival.tcl $(PROJECT_DIR)/flow/units.tcl
