@@ -150,6 +150,68 @@ below the banks and clear of the crossbar. Its first stage is held to the wester
 the band. Other cells may use the regions too. In ``place-2`` the first stage was placed from x = 70.1 to 79.0 um and
 the second from x = 158.5 to 218.8 um.
 
+Clock tree
+----------
+
+``clk`` enters at the north centre on M5 and feeds one tree for the 12,145 flip-flops of the core domain, many of
+them behind its 150 clock gates. ``ring_clk`` enters on the west edge with the ring ports and feeds the 98 flip-flops
+of the ring node. The trees are built from LVT ``BUFx12f`` and ``BUFx8`` buffers under a ``BUFx16f`` root, with the
+wires estimated on M5 (``set_wire_rc -clock -layer M5`` in ``flow/rc.tcl``), whose resistance is under half of the
+platform's clock figure. The tree builder trades skew for slack unless it is bounded, so its skew limit is 25 ps.
+Clock nets route on M4 to M7.
+
+The nine SRAMs are not sinks of the register tree. Their clock pins are taken off ``clk`` before the tree is built
+(``flow/cts_pre.tcl``) and joined afterwards to a branch of their own (``flow/cts_post.tcl``): a root buffer under the
+clock port feeds one buffer for the west banks, one for the east banks and one for the header cache. Delay buffers
+are then added after the root, and in front of single SRAMs, until each SRAM clock pin leads the mean arrival at the
+flip-flops by about 60 ps at SS. The branch is marked dont-touch so that timing repair leaves it as built.
+
+The advance is there for the SRAM inputs, which need 50 ps of hold at every corner. Launched ahead of the SRAM's
+edge by the advance, their data meets that hold through the clock-to-output of the flip-flop and the wire, without
+rows of hold buffers. The same advance is taken from the setup of paths into the SRAMs, which have over 190 ps to
+spare, and given to the read path after the SRAM's clock-to-output of 0.218 ns with its 10% derate. The branch has
+more wire and fewer cells than the register tree, so its delay does not scale with the register tree's between
+corners and between estimated and extracted wires. Hold at the SRAM pins is therefore judged at FF (design review,
+finding 12).
+
+In the scan modes the tester drives both clocks from one source, so the paths between the domains have hold checks
+there, which the functional constraints give up. A chain of 14 delay buffers under the ``ring_clk`` port brings
+that tree to the mean arrival of ``clk``, and hold repair after the tree also runs on the crossings.
+
+Figures of run ``route-3`` (``runs/route_3.rst``), from the extracted parasitics of the routed layout, with the
+arrival at a pin taken midway between its early and late arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - ``clk`` insertion delay at the flip-flops, least to largest (ps)
+     - 267.5 to 293.2
+     - 162.2 to 184.2
+   * - ``clk`` mean arrival at the flip-flops (ps)
+     - 282.3
+     - 171.5
+   * - ``clk`` skew at the flip-flops (ps)
+     - 25.7
+     - 22.1
+   * - SRAM clock advance over the mean, nine pins (ps)
+     - 17.2 to 45.2
+     - 29.8 to 43.9
+   * - worst hold slack at the SRAM inputs (ps)
+     - +35.8
+     - +15.4
+   * - ``ring_clk`` insertion delay, skew (ps)
+     - 294.6 to 295.6, 1.0
+     - 168.5 to 169.7, 1.3
+
+The advance misses the 60 ps aimed at, and at SS the clock tree check's lower bound of 40 ps. The tuning can only
+slow the branch, so an SRAM that is late on the bare branch stays late, and why the latest pin lands about 20 ps
+after the others on this grid was not traced. In run ``route-2`` (``runs/route_2.rst``), on the earlier power grid, the
+same branch gave 40.6 to 57.3 ps at SS and 38.0 to 45.1 ps at FF. No hold buffer was needed at any SRAM input in either
+run.
+
 Power grid
 ----------
 
@@ -173,16 +235,22 @@ Power grid
      - 0.288
      - 5.4
    * - M8
-     - mesh, between the M6 pairs
+     - mesh, a VSS and a VDD strap 1.0 um apart in every second gap between the M6 pairs
      - 1.6
-     - 21.6
+     - 10.8
    * - M9
      - mesh and the block's supply pins
      - 1.6
      - 21.6
 
 Via stacks from M5 to M8 join the mesh to the lower grid. The M8 straps lie between the M6 pairs, so every crossing
-gets its stack on both nets (``runs/place_1.rst``). The SRAMs' M4 supply bars are picked up by the M5 straps above them. The M9 straps of VDD stand
-at x = 9.36 + 21.6 k um and those of VSS at x = 6.16 + 21.6 k um, eleven of each. The static drop is judged with the
-chip's bumps on every second M9 strap of each rail, in three rows 43.2 um apart about the die's centre line
-(``signoff/txd.toml``).
+gets its stack on both nets (``runs/place_1.rst``). Each stack has at most six rows of cuts, which keeps its M6
+pads under the deck's largest M6 width of 0.64 um. The SRAMs' M4 supply bars are picked up by the M5 straps above
+them. The M9 straps of VDD stand at x = 9.36 + 21.6 k um and those of VSS at x = 6.16 + 21.6 k um, eleven of each.
+
+The static drop is judged with the chip's bumps on every second M9 strap of each rail, in three rows 43.2 um apart
+about the die's centre line (``signoff/txd.toml``). The M8 pairs are placed so that a VSS strap runs 0.3 um below each
+bump row (y = 31.2, 74.4 and 117.6 um) and a VDD strap 2.3 um above it. On the first grid, with a pair every 21.6 um,
+the bump rows lay on the VDD straps and 5.1 um from the nearest VSS strap, and sign-off read 2.86% of drop on VDD but
+8.82% on VSS (run ``route-2``). On the present grid it read 3.50% on VDD, in the south strip 29 um below the first
+bump row, and 3.06% on VSS (run ``route-3``), so both rails still miss the 3% limit.

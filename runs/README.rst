@@ -27,7 +27,8 @@ run decided. Figures come from the flow's own reports of that run.
    * - ``cells``
      - standard cells, taps and fill aside
 
-"not run" marks a figure that the run's stages do not produce. Timing before clock tree synthesis uses ideal
+"not run" marks a figure that the run's stages do not produce, and "not kept" one whose database was replaced
+before it was counted. Timing before clock tree synthesis uses ideal
 clocks, and every path through an SRAM rests on the macro's typical-only model with its 10% derate, so such
 figures are estimates.
 
@@ -39,5 +40,12 @@ Records
 - ``place_1.rst``: the first placement of the design, the power grid's via stack and the placement checks.
 - ``place_2.rst``: placement with the scan chains in, the outline resized for 46% with scan, and the first run of
   the CI checks on a placed design.
+- ``cts_1.rst``: the first clock trees and the SRAM clock branch, whose delay is now tuned on legal places.
+- ``route_1.rst``: the first routed layout, whose netlist sign-off could not read, and the M6 reserve in global
+  routing.
+- ``route_2.rst``: the routed layout that went through the whole sign-off, with its verdict and what failed.
+- ``route_3.rst``: the ``ring_clk`` tree balanced to ``clk`` for hold in the scan modes, M8 straps paired under the
+  bump rows, and via stacks cut to six rows.
 
-``placed.png`` is drawn by ``make picture`` from the placed DEF of the newest run in the table (``place-2``).
+``placed.png`` is drawn by ``make picture`` from the placed DEF of ``place-2``, and ``routed.png`` by
+``make picture-routed`` from the final DEF of ``route-3``.

@@ -2,3 +2,7 @@ run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,utilizatio
 synth-decoders,synthesis,-80.6,-3519.1,not run,not run,not run,14625.2,not run,55449,synth_decoders.rst
 place-1,detailed placement,50.5,0.0,-17.9,not run,not run,15001,46.8,58641,place_1.rst
 place-2,detailed placement,33.8,0.0,-13.3,not run,not run,15984,47.0,59644,place_2.rst
+cts-1,clock tree,9.8,0.0,9.6,not run,not run,not kept,not kept,not kept,cts_1.rst
+route-1,GDS,10.7,0.0,4.3,452,0,16928,49.8,69420,route_1.rst
+route-2,GDS,17.3,0.0,2.9,46,0,16931,49.8,69337,route_2.rst
+route-3,GDS,16.7,0.0,2.7,37,0,16902,49.7,69414,route_3.rst
