@@ -46,6 +46,8 @@ Records
 - ``route_2.rst``: the routed layout that went through the whole sign-off, with its verdict and what failed.
 - ``route_3.rst``: the ``ring_clk`` tree balanced to ``clk`` for hold in the scan modes, M8 straps paired under the
   bump rows, and via stacks cut to six rows.
+- ``signoff_1.rst``: the first whole sign-off run, on ``route-2``, its failures, and the partial run on ``route-3``
+  that followed.
 
 ``placed.png`` is drawn by ``make picture`` from the placed DEF of ``place-2``, and ``routed.png`` by
 ``make picture-routed`` from the final DEF of ``route-3``.
