@@ -91,7 +91,7 @@ ci:
 	[ $$failed = 0 ]
 
 ci-signoff:
-	$(SIGNOFF) --out $(BUILD)/signoff/txd --only lock,design,bench,mutants
+	$(SIGNOFF) --out $(BUILD)/signoff/txd --only lock,design,bench,mutants,coverage
 
 ci-early: place
 	$(SIGNOFF) --out $(BUILD)/signoff/txd.early --early $(PLACED_DEF)

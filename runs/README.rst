@@ -51,3 +51,6 @@ Records
 
 ``placed.png`` is drawn by ``make picture`` from the placed DEF of ``place-2``, and ``routed.png`` by
 ``make picture-routed`` from the final DEF of ``route-3``.
+
+The RTL was frozen at commit ``b39534a`` (``README.rst``), after the first whole sign-off met setup in every mode on
+it. Every run from ``route-1`` on was built from that RTL.
