@@ -298,7 +298,7 @@ Return beats are flow-controlled by credits. The L1 holds a count of credits tha
 cycle in which ``l1_ret_credit`` is high, and may drive ``l1_ret_valid`` only while the count is above zero, each beat
 taking one. The block holds four return entries. After ``rst_n`` rises it pulses ``l1_ret_credit`` once for each entry,
 and afterwards once for each entry that it frees. The block never has more beats requested and not yet returned than
-it has free entries, and it fetches nothing ahead: only header lines and groups that a pass's texels touch. Addresses
+it has free entries, and it fetches nothing ahead: only header lines and groups that a quad's texels touch. Addresses
 wrap at 2^38.
 
 Register ring
@@ -359,7 +359,7 @@ An access is open from its taken answer until the core domain has performed it, 
 cycles. Reads are performed at once: a read samples its register no later than six ``clk`` cycles after the node
 sends its taken answer (two for the request's synchronizer, one to start, and margin), which bounds the value that
 a counter read can return. A write, whatever its address, waits until the core domain is quiet: no quad in
-its front end (request buffer excepted), no pass being scheduled and no fill open. Meanwhile the block takes no further
+its front end (request buffer excepted), no quad being scheduled and no fill open. Meanwhile the block takes no further
 quads into its pipeline, and ``quad_in_ready`` falls once the request buffer is full.
 
 Registers
@@ -417,11 +417,13 @@ Registers are 32 bits. Bits not listed read 0 and ignore writes, and so do addre
      - 0
 
 Counters wrap at 2^32. ``FILL_COUNT`` rises when a group's last row is written, ``HEADER_MISS_COUNT`` when a
-header lookup misses, and ``CONFLICT_COUNT`` once for every bank cycle of a quad after its first, over all its passes.
+header lookup misses, and ``CONFLICT_COUNT`` once for every bank cycle of a quad after its first.
 A counter event in the cycle of a clearing write is counted after the clear.
 
-A descriptor write changes only the descriptor. Resident groups and header lines fetched under the old base, pitch or
-texels stay resident, so software writes ``INVALIDATE`` after it moves a surface or changes its texels in memory.
+A write to any of a surface's three descriptor registers also drops every resident group and header line of that
+surface, whether or not the value changed, because they were fetched under the old base, pitch or size. Other surfaces
+stay resident. Software writes ``INVALIDATE`` after it changes a surface's texels or headers in memory without moving
+it.
 
 Where requests meet
 -------------------
@@ -433,20 +435,21 @@ Where requests meet
      - outcome
    * - two pixels, or two texels of one pixel, on one texel
      - each gets the texel's value; the bank word is read once
-   * - one bank asked for two to four different words in one pass
-     - the pass takes one bank cycle for each word, up to four; the result is unchanged and ``CONFLICT_COUNT`` rises by
+   * - one bank asked for two to four different words by one quad
+     - the quad takes one bank cycle for each word, up to four; the result is unchanged and ``CONFLICT_COUNT`` rises by
        the extra cycles
    * - pixels on more than one surface, or texels beyond one window of 2 x 2 groups
-     - one pass for each pixel; the result is unchanged
+     - no extra cycle: each pixel's window is looked up in the same cycle, and only a bank conflict takes more
    * - a miss while earlier quads are in flight
      - the earlier quads finish with the texels that they read; the quad that missed waits for its fill; order is kept
-   * - several groups of one pass missing
-     - fetched one after another; ``FILL_COUNT`` rises by the number of groups
+   * - several groups of one quad missing, or one missing group named by several pixels
+     - each different group fetched once, one after another; ``FILL_COUNT`` rises by the number of different groups
    * - a miss on a group that a waiting quad has matched
      - never evicted: victims are chosen among the slots that the waiting quads do not use
    * - invalidate or descriptor write during traffic or a fill
-     - performed once the core domain is quiet (see the ring); quads returned before the write was taken use the old
-       state, quads accepted after its done answer use the new state, and quads in between may use either
+     - performed once the core domain is quiet (see the ring), so every quad uses one state from its clamp to its
+       last fill: a quad that has left the request buffer uses the old state throughout, and a quad still in it when
+       the write acts uses the new state throughout
    * - a ring access while an access is open
      - answered busy; nothing changes
    * - a ring access while the core domain is in reset
@@ -458,8 +461,9 @@ Resets
 ------
 
 Both resets are active low and are taken through two-stage synchronizers, so a reset acts two to three cycles of its
-clock after the pin and ends two to three cycles after the pin rises. A reset must be held for at least four cycles of
-each running clock.
+clock after the pin and ends two to three cycles after the pin rises. A reset must be held low for at least four
+``ring_clk`` cycles (16 ns) with both clocks running, so that both domains see it. A shorter pulse is outside this
+specification (the domains may then disagree about an open access).
 
 ``rst_n`` alone:
 

@@ -88,10 +88,10 @@ Units
      - two-entry skid buffer, so that ``quad_in_ready`` comes from a flop
    * - footprint
      - ``txd_footprint``
-     - clamps each pixel's footprint, finds the window of 2 x 2 groups and the passes
+     - clamps each pixel's footprint and finds its window of 2 x 2 groups
    * - tags
      - ``txd_tags``
-     - 64 tags {surface, group x, group y} with valid bits; one window looked up a cycle
+     - 64 tags {surface, group x, group y} with valid bits; four windows looked up a cycle
    * - bank scheduler
      - ``txd_scheduler``
      - resolves hits, splits bank conflicts, pins slots in use, starts fills, holds output credits
@@ -189,10 +189,10 @@ accepting edge.
      - the request enters the skid buffer
    * - 1
      - F
-     - footprint, clamp, window and passes
+     - footprint, clamp and each pixel's window
    * - 2
      - T
-     - the window's four groups looked up against the 64 tags
+     - the four windows' 16 groups looked up against the 64 tags
    * - 3
      - S
      - slots to bank words, bank schedule, fill start on a miss
@@ -218,23 +218,22 @@ accepting edge.
 The hit latency is therefore 9 cycles against the target of 11. The two spare cycles are the only room for timing
 fixes, so long paths are fixed in logic and placement first. The stages after S never stall.
 
-Footprint and passes
-~~~~~~~~~~~~~~~~~~~~
+Footprint and windows
+~~~~~~~~~~~~~~~~~~~~~
 
 Each pixel's texels are clamped as the interface document states. Group coordinates are gx = x >> 3 and gy = y >> 3
-(11 bits). A pass looks up one window of 2 x 2 groups, with origin (gx0, gy0), for one surface. A quad is one pass
-when all four pixels name one surface and every texel lies in the window whose origin is the smallest gx0 and gy0 of
-the quad's texels. This holds for every single-surface quad whose texels span at most 9 in each direction, and so for
-all mip-mapped traffic. Otherwise the quad is a window conflict and takes four passes, pixel 0 first, each with its own
-pixel's window. A window per pixel in one pass would quadruple the tag comparators (about 16,000 cells) for quads
-that single-surface traffic never sends.
+(11 bits). Each pixel has its own window of 2 x 2 groups, with origin (gx0, gy0) at the group of its texel (x0, y0)
+and on its own surface, and touches the window's second column or row only when x1 or y1 crosses into the next group.
+Every quad is looked up in one pass, whatever its surfaces and spread, so only bank conflicts cost cycles. The four
+windows are looked up together in T, which takes four times the comparators of a single shared window (about 13,000
+more cells, in the unit counts of ``runs/synth_windows.rst``).
 
 Tags and residency
 ~~~~~~~~~~~~~~~~~~
 
-The 64 tags compare the window's two columns, two rows and the surface separately for each entry and combine them for
-the four groups, so each entry has five comparators rather than four full ones. Group w of the window is
-(gx0 + w[0], gy0 + w[1]).
+Each of the 64 tags compares, for every pixel, the window's two columns, two rows and the surface separately and
+combines them for that pixel's four groups, so each entry has 20 comparators rather than 16 full ones. Group w of
+pixel p's window is (gx0 + w[0], gy0 + w[1]).
 
 Texel (x, y) of the group in slot s lies in bank {y[1:0], x[1]}, word {s[5:0], y[2], x[2]}, half x[0], with half 0 in
 bits 31:0. A footprint of up to 3 texels wide and 4 high then reads at most one word from each bank, and every pixel's
@@ -244,10 +243,10 @@ Bank schedule
 ~~~~~~~~~~~~~
 
 For each bank the scheduler serves, in each bank cycle, the word of the lowest-numbered pixel still waiting on that
-bank, together with every waiting pixel that wants the same word. A pass takes as many bank cycles as the largest number
+bank, together with every waiting pixel that wants the same word. A quad takes as many bank cycles as the largest number
 of different words that any bank must give, one to four. The tap registers keep the texels of earlier bank cycles until
-the quad completes, and the filter starts on the quad's last bank cycle. A conflict is either a bank conflict (more
-than one bank cycle) or a window conflict (more than one pass).
+the quad completes, and the filter starts on the quad's last bank cycle. A conflict is a quad of more than one bank
+cycle.
 
 The scheduler issues a quad's last bank cycle only with an output credit. It starts with twelve and gets one back for
 each quad that leaves the output queue.
@@ -264,12 +263,15 @@ cover the register in the credit return. With ``quad_out_ready`` held high the q
 Misses and fills
 ~~~~~~~~~~~~~~~~
 
-- A pass in S that needs a group that is not resident stops the scheduler, with the pass held in S. For each missing
-  group the scheduler picks a victim slot round robin, never a slot that the pass in S or the pass in T uses, writes the
-  group's tag into it with the valid bit clear, and asks the miss unit to fill it. Groups of one pass are filled one
-  after another in window order.
-- Every tag write (fill start, fill end, invalidate) makes the pass in T look its window up again one cycle later, so a
-  lookup registered before a write is never used, and no two valid tags hold one group.
+- A quad in S that needs a group that is not resident stops the scheduler, with the quad held in S. For each missing
+  group the scheduler picks a victim slot round robin, never a slot that the quad in S or the quad in T uses, writes the
+  group's tag into it with the valid bit clear, and asks the miss unit to fill it. Missing groups are filled one after
+  another in pixel and window order. A group that several pixels name is filled once: at the fill's end every entry of
+  the quad that names it takes the slot, so the same group is never fetched twice for one quad.
+- Every tag write (fill start, fill end, invalidate, descriptor write) makes the quad in T look its windows up again one
+  cycle later, so a lookup registered before a write is never used, and no two valid tags hold one group.
+- ``INVALIDATE`` clears every tag's valid bit and every header line's. A descriptor write clears those of its own
+  surface, since resident groups and header lines of the old base, pitch or size would otherwise still match.
 - Bank writes for a fill start only once every bank cycle issued before the miss has read its bank, which the scheduler
   signals as ``bank_reads_idle``.
 - The miss unit finds the tile's header in the header cache (64 lines of four headers, direct mapped on
@@ -312,7 +314,8 @@ synchronous active-high resets of the two domains, and ``ring_rst_core`` is ``ri
        ``surface_pitch[16][8]``
    * - ``txd_registers``
      - ``txd_scheduler``, ``txd_miss``, ``txd_request``
-     - ``invalidate`` (one-cycle pulse), ``hold_requests`` (a write waits for quiet)
+     - ``invalidate`` (one-cycle pulse), ``surface_clear`` and ``surface_clear_id[4]`` (a descriptor write),
+       ``hold_requests`` (a write waits for quiet)
    * - ``txd_scheduler``, ``txd_miss``
      - ``txd_registers``
      - ``front_quiet`` (F, T, S empty), ``fill_open``; counter pulses ``count_conflict``, ``count_fill``,
@@ -368,8 +371,7 @@ The testbench prints two figures, which the sign-off compares with the specifica
 Expected throughput
 ~~~~~~~~~~~~~~~~~~~
 
-A quad of this workload spans at most about three texels in each direction, so it is always one pass, and its cost is
-the number of bank cycles that its bank words need. We counted that from the bank mapping alone with
+A quad's cost is the number of bank cycles that its bank words need. We counted that from the bank mapping alone with
 ``model/throughput_estimate.py`` (200,000 quads, seed 1):
 
 .. list-table::
@@ -385,5 +387,5 @@ the number of bank cycles that its bank words need. We counted that from the ban
      - 0%
 
 The expected figure is therefore 1 / 1.159 = 0.863 quads a cycle, above the goal of 0.8, provided that S issues one
-bank cycle every cycle and never loses a cycle between passes. A second bank cycle comes from a footprint four texels
+bank cycle every cycle and never loses a cycle between quads. A second bank cycle comes from a footprint four texels
 wide, which the rotation and minification produce in one quad out of six.
