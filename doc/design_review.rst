@@ -27,9 +27,9 @@ case, its severity, the fix that the specification now carries, and the test or 
      - Pixels on two surfaces, or spread beyond one window, had no lookup for pixels 1 to 3 and left at edge 12, at a
        quarter of the rate.
      - high
-     - F forms the passes and each goes through T. A window conflict takes one pass per pixel; a window per pixel
-       would cost about 16,000 cells of comparators.
-     - bench run ``test=edges`` (mixed-surface and wide quads, bit-exact, latency and passes reported)
+     - First fixed with one pass per pixel for such quads. That still missed the hit latency and the rate of a
+       conflict-free hit (row 16), so every pixel's window is now looked up in the same cycle.
+     - bench run ``test=edges`` (mixed-surface and wide quads, bit-exact, latency and bank cycles reported)
    * - 3
      - After an odd number of accesses ``rst_n`` cleared the core's toggle copy and the core replayed the last write.
        A ``ring_rst_n`` during an open write cleared the held data and the core wrote 0 to register 0.
@@ -98,3 +98,51 @@ case, its severity, the fix that the specification now carries, and the test or 
      - low
      - The project writes its own model of the macro, named as its model for simulation.
      - bench run ``test=evict`` (slots refilled with other groups)
+
+A second reading of the plan and the requirements gave the cases below. Nothing had been run for them. Each row is
+checked on the design by the test that it names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 15
+     - ``rst_n`` pulsed while the L1 holds unused credits and owes beats for an accepted read. If the L1 kept them, it
+       could send more beats than the return buffer holds, and old beats would be taken as the answer to new requests.
+     - high
+     - The specification already made the L1 drop its requests, beats and credits with ``rst_n``, and the block sends
+       four new credits after reset. The integration notes state the L1's duty.
+     - bench run ``test=core_reset`` (reset with reads outstanding, credits counted after it)
+   * - 16
+     - Resident quads with no bank conflict but pixels in far-apart windows, or on several surfaces, took four passes,
+       returned after 12 cycles and ran at a quarter of the rate, against 11 cycles and one quad a cycle.
+     - high
+     - Every pixel's window is looked up in the same cycle (20 comparators per tag entry), and only bank conflicts
+       cost cycles. A missing group that several pixels name is fetched once.
+     - bench run ``test=edges`` (the case's footprint, mixed-surface quads, latency and rate)
+   * - 17
+     - A descriptor pointed at another image left the old groups and header lines of that surface resident, so later
+       quads returned the old image's texels. ``INVALIDATE`` already dropped both the group tags and the header lines.
+     - high
+     - A write to a surface's descriptor registers drops that surface's group tags and header lines.
+     - bench run ``test=invalidate`` (header change with ``INVALIDATE``, descriptor moved without it)
+   * - 18
+     - A descriptor write could take effect while an accepted quad was still in F or T, so the quad was clamped under
+       the old size and fetched under the new base.
+     - medium
+     - Already handled: requests are held at the request buffer's output, and a write acts only when F, T and S are
+       empty and no fill is open. The interface document now states that each quad uses one state throughout.
+     - bench run ``test=registers`` (write pending behind a quad in flight, result under one state only)
+   * - 19
+     - A ``rst_n`` pulse of six core cycles cleared the core half of the ring crossing well before the ring half, so
+       a held write could be taken again after reset.
+     - medium
+     - The handshake is four-phase and each side waits for the other's idle level after a reset (row 3). The
+       specification now gives a minimum low time of four ``ring_clk`` cycles for both resets, with both clocks
+       running.
+     - bench runs ``test=core_reset`` and ``test=ring_reset`` (each reset at that width with an access open)

@@ -97,6 +97,8 @@ module txd #(
   logic              front_quiet;
   logic              fill_open;
   logic              invalidate;
+  logic              surface_clear;
+  logic [3:0]        surface_clear_id;
   logic              quad_pop;
   logic              count_fill;
   logic              count_header_miss;
@@ -137,6 +139,8 @@ module txd #(
     .front_quiet       (front_quiet),
     .fill_open         (fill_open),
     .invalidate        (invalidate),
+    .surface_clear     (surface_clear),
+    .surface_clear_id  (surface_clear_id),
     .quad_pop          (quad_pop),
     .count_fill        (count_fill),
     .count_header_miss (count_header_miss),
@@ -153,19 +157,17 @@ module txd #(
   logic [191:0]      request_pixel;
   logic              pass_valid;
   logic              pass_ready;
-  logic [3:0]        pass_surface;
-  logic [10:0]       pass_gx0;
-  logic [10:0]       pass_gx1;
-  logic [10:0]       pass_gy0;
-  logic [10:0]       pass_gy1;
-  logic [3:0]        pass_touched;
-  logic [3:0]        pass_mask;
+  logic [3:0][3:0]   pass_surface;
+  logic [3:0][10:0]  pass_gx0;
+  logic [3:0][10:0]  pass_gx1;
+  logic [3:0][10:0]  pass_gy0;
+  logic [3:0][10:0]  pass_gy1;
+  logic [3:0][3:0]   pass_touched;
   logic [3:0][3:0]   pass_column0;
   logic [3:0][3:0]   pass_column1;
   logic [3:0][3:0]   pass_row0;
   logic [3:0][3:0]   pass_row1;
   logic [3:0][15:0]  pass_frac;
-  logic              pass_last;
   logic              footprint_busy;
 
   txd_request u_request (
@@ -198,13 +200,11 @@ module txd #(
     .pass_gy0          (pass_gy0),
     .pass_gy1          (pass_gy1),
     .pass_touched      (pass_touched),
-    .pass_mask         (pass_mask),
     .pass_column0      (pass_column0),
     .pass_column1      (pass_column1),
     .pass_row0         (pass_row0),
     .pass_row1         (pass_row1),
     .pass_frac         (pass_frac),
-    .pass_last         (pass_last),
     .footprint_busy    (footprint_busy)
   );
 
@@ -212,24 +212,24 @@ module txd #(
   logic              t_valid;
   logic              t_ready;
   logic              t_held;
-  logic [3:0]        t_surface;
-  logic [10:0]       t_gx0;
-  logic [10:0]       t_gx1;
-  logic [10:0]       t_gy0;
-  logic [10:0]       t_gy1;
-  logic [3:0]        t_touched;
-  logic [3:0]        t_mask;
+  logic [3:0][3:0]   t_surface;
+  logic [3:0][10:0]  t_gx0;
+  logic [3:0][10:0]  t_gx1;
+  logic [3:0][10:0]  t_gy0;
+  logic [3:0][10:0]  t_gy1;
+  logic [3:0][3:0]   t_touched;
   logic [3:0][3:0]   t_column0;
   logic [3:0][3:0]   t_column1;
   logic [3:0][3:0]   t_row0;
   logic [3:0][3:0]   t_row1;
   logic [3:0][15:0]  t_frac;
-  logic              t_last;
-  logic [3:0]        t_hit;
-  logic [3:0][5:0]   t_slot;
+  logic [3:0][3:0]   t_hit;
+  logic [3:0][3:0][5:0] t_slot;
   logic              tag_write;
   logic              tag_set_valid;
   logic              tag_clear;
+  logic              tag_clear_surface;
+  logic [3:0]        tag_clear_id;
   logic [5:0]        tag_write_slot;
   logic [3:0]        tag_write_surface;
   logic [10:0]       tag_write_gx;
@@ -247,13 +247,11 @@ module txd #(
     .pass_gy0          (pass_gy0),
     .pass_gy1          (pass_gy1),
     .pass_touched      (pass_touched),
-    .pass_mask         (pass_mask),
     .pass_column0      (pass_column0),
     .pass_column1      (pass_column1),
     .pass_row0         (pass_row0),
     .pass_row1         (pass_row1),
     .pass_frac         (pass_frac),
-    .pass_last         (pass_last),
     .t_valid           (t_valid),
     .t_ready           (t_ready),
     .t_held            (t_held),
@@ -263,13 +261,11 @@ module txd #(
     .t_gy0             (t_gy0),
     .t_gy1             (t_gy1),
     .t_touched         (t_touched),
-    .t_mask            (t_mask),
     .t_column0         (t_column0),
     .t_column1         (t_column1),
     .t_row0            (t_row0),
     .t_row1            (t_row1),
     .t_frac            (t_frac),
-    .t_last            (t_last),
     .t_hit             (t_hit),
     .t_slot            (t_slot),
     .tag_write         (tag_write),
@@ -278,7 +274,9 @@ module txd #(
     .tag_write_surface (tag_write_surface),
     .tag_write_gx      (tag_write_gx),
     .tag_write_gy      (tag_write_gy),
-    .tag_clear         (tag_clear)
+    .tag_clear         (tag_clear),
+    .tag_clear_surface (tag_clear_surface),
+    .tag_clear_id      (tag_clear_id)
   );
 
   // BANK SCHEDULER
@@ -311,23 +309,25 @@ module txd #(
     .t_gy0             (t_gy0),
     .t_gy1             (t_gy1),
     .t_touched         (t_touched),
-    .t_mask            (t_mask),
     .t_column0         (t_column0),
     .t_column1         (t_column1),
     .t_row0            (t_row0),
     .t_row1            (t_row1),
     .t_frac            (t_frac),
-    .t_last            (t_last),
     .t_hit             (t_hit),
     .t_slot            (t_slot),
     .tag_write         (tag_write),
     .tag_set_valid     (tag_set_valid),
     .tag_clear         (tag_clear),
+    .tag_clear_surface (tag_clear_surface),
+    .tag_clear_id      (tag_clear_id),
     .tag_write_slot    (tag_write_slot),
     .tag_write_surface (tag_write_surface),
     .tag_write_gx      (tag_write_gx),
     .tag_write_gy      (tag_write_gy),
     .invalidate        (invalidate),
+    .surface_clear     (surface_clear),
+    .surface_clear_id  (surface_clear_id),
     .footprint_busy    (footprint_busy),
     .front_quiet       (front_quiet),
     .count_conflict    (count_conflict),
@@ -378,6 +378,8 @@ module txd #(
     .fill_done         (fill_done),
     .fill_open         (fill_open),
     .invalidate        (invalidate),
+    .surface_clear     (surface_clear),
+    .surface_clear_id  (surface_clear_id),
     .surface_base      (surface_base),
     .surface_pitch     (surface_pitch),
     .count_fill        (count_fill),

@@ -19,6 +19,8 @@ module txd_miss #(
 
   // REGISTERS
   input  logic                           invalidate,
+  input  logic                           surface_clear,
+  input  logic [3:0]                     surface_clear_id,
   input  logic [15:0][37:0]              surface_base,
   input  logic [15:0][7:0]               surface_pitch,
   output logic                           count_fill,
@@ -116,8 +118,14 @@ module txd_miss #(
   always_ff @(posedge clk) begin
     if (rst || invalidate) begin
       line_valid <= '0;
-    end else if (line_filled) begin
-      line_valid[line] <= 1'b1;
+    end else begin
+      for (int i = 0; i < 64; i++) begin
+        if (surface_clear && line_tag[i][15:12] == surface_clear_id) begin
+          line_valid[i] <= 1'b0;
+        end else if (line_filled && line == 6'(i)) begin
+          line_valid[i] <= 1'b1;
+        end
+      end
     end
   end
 

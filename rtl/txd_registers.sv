@@ -18,6 +18,8 @@ module txd_registers (
   input  logic               front_quiet,
   input  logic               fill_open,
   output logic               invalidate,
+  output logic               surface_clear,      // a descriptor write, for one cycle
+  output logic [3:0]         surface_clear_id,
 
   // EVENTS
   input  logic               quad_pop,
@@ -126,13 +128,17 @@ module txd_registers (
       access_ack <= 1'b0;
       hold_requests <= 1'b0;
       invalidate <= 1'b0;
+      surface_clear <= 1'b0;
     end else begin
       state <= state_next;
       access_ack <= state_next == ACK;
       hold_requests <= state_next == SETTLE || state_next == WAIT_QUIET || state_next == WRITE;
       invalidate <= state_next == WRITE && command_address == ADDRESS_INVALIDATE && command_data[0];
+      surface_clear <= state_next == WRITE && command_address[7:6] == 2'd0 && command_address[1:0] != 2'd3;
     end
   end
+
+  assign surface_clear_id = command_address[5:2];
 
   // HELD COMMAND
   always_ff @(posedge clk) begin

@@ -1,33 +1,33 @@
-// Bank scheduler that turns looked-up passes into bank cycles and starts fills on a miss.
+// Bank scheduler that turns looked-up quads into bank cycles and starts fills on a miss.
 module txd_scheduler (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  scan_en,
 
-  // PASS FROM TAGS
+  // QUAD FROM TAGS
   input  logic                  t_valid,
   output logic                  t_ready,
   input  logic                  t_held,
-  input  logic [3:0]            t_surface,
-  input  logic [10:0]           t_gx0,
-  input  logic [10:0]           t_gx1,
-  input  logic [10:0]           t_gy0,
-  input  logic [10:0]           t_gy1,
-  input  logic [3:0]            t_touched,
-  input  logic [3:0]            t_mask,
+  input  logic [3:0][3:0]       t_surface,
+  input  logic [3:0][10:0]      t_gx0,
+  input  logic [3:0][10:0]      t_gx1,
+  input  logic [3:0][10:0]      t_gy0,
+  input  logic [3:0][10:0]      t_gy1,
+  input  logic [3:0][3:0]       t_touched,
   input  logic [3:0][3:0]       t_column0,
   input  logic [3:0][3:0]       t_column1,
   input  logic [3:0][3:0]       t_row0,
   input  logic [3:0][3:0]       t_row1,
   input  logic [3:0][15:0]      t_frac,
-  input  logic                  t_last,
-  input  logic [3:0]            t_hit,
-  input  logic [3:0][5:0]       t_slot,
+  input  logic [3:0][3:0]       t_hit,
+  input  logic [3:0][3:0][5:0]  t_slot,
 
   // TAG WRITES
   output logic                  tag_write,
   output logic                  tag_set_valid,
   output logic                  tag_clear,
+  output logic                  tag_clear_surface,
+  output logic [3:0]            tag_clear_id,
   output logic [5:0]            tag_write_slot,
   output logic [3:0]            tag_write_surface,
   output logic [10:0]           tag_write_gx,
@@ -35,6 +35,8 @@ module txd_scheduler (
 
   // REGISTERS
   input  logic                  invalidate,
+  input  logic                  surface_clear,
+  input  logic [3:0]            surface_clear_id,
   input  logic                  footprint_busy,
   output logic                  front_quiet,
   output logic                  count_conflict,
@@ -76,32 +78,30 @@ module txd_scheduler (
   // S REGISTER
   logic                  s_valid;
   state_t                s_state;
-  logic [3:0]            s_surface;
-  logic [10:0]           s_gx0;
-  logic [10:0]           s_gx1;
-  logic [10:0]           s_gy0;
-  logic [10:0]           s_gy1;
-  logic [3:0]            s_touched;
+  logic [3:0][3:0]       s_surface;
+  logic [3:0][10:0]      s_gx0;
+  logic [3:0][10:0]      s_gx1;
+  logic [3:0][10:0]      s_gy0;
+  logic [3:0][10:0]      s_gy1;
+  logic [3:0][3:0]       s_touched;
   logic [3:0][3:0]       s_column0;
   logic [3:0][3:0]       s_column1;
   logic [3:0][3:0]       s_row0;
   logic [3:0][3:0]       s_row1;
   logic [3:0][15:0]      s_frac;
-  logic                  s_last;
-  logic [3:0]            s_hit;
-  logic [3:0][5:0]       s_slot;
+  logic [3:0][3:0]       s_hit;
+  logic [3:0][3:0][5:0]  s_slot;
   logic [7:0][3:0]       s_pending;
 
-  // CURRENT PASS
-  // A pass from T is scheduled in the cycle it arrives, so a one-cycle hit never waits in the S register.
+  // CURRENT QUAD
+  // A quad from T is scheduled in the cycle it arrives, so a one-cycle hit never waits in the S register.
   logic                  take;
   logic [3:0][3:0]       current_column0;
   logic [3:0][3:0]       current_column1;
   logic [3:0][3:0]       current_row0;
   logic [3:0][3:0]       current_row1;
   logic [3:0][15:0]      current_frac;
-  logic                  current_last;
-  logic [3:0][5:0]       current_slot;
+  logic [3:0][3:0][5:0]  current_slot;
 
   assign t_ready = ~s_valid;
   assign take = t_valid & ~s_valid;
@@ -111,7 +111,6 @@ module txd_scheduler (
   assign current_row0 = s_valid ? s_row0 : t_row0;
   assign current_row1 = s_valid ? s_row1 : t_row1;
   assign current_frac = s_valid ? s_frac : t_frac;
-  assign current_last = s_valid ? s_last : t_last;
   assign current_slot = s_valid ? s_slot : t_slot;
 
   // TEXEL BANKS AND WORDS
@@ -134,7 +133,7 @@ module txd_scheduler (
     end
     for (int t = 0; t < 16; t++) begin
       texel_bank[t] = {texel_row[t][1:0], texel_column[t][1]};
-      texel_word[t] = {current_slot[{texel_row[t][3], texel_column[t][3]}], texel_row[t][2], texel_column[t][2]};
+      texel_word[t] = {current_slot[t/4][{texel_row[t][3], texel_column[t][3]}], texel_row[t][2], texel_column[t][2]};
       texel_half[t] = texel_column[t][0];
     end
   end
@@ -151,7 +150,7 @@ module txd_scheduler (
         pixel_word[b][p] = 8'd0;
         for (int c = 0; c < 4; c++) begin
           if (texel_bank[4*p + c] == 3'(b)) begin
-            bank_want[b][p] = t_mask[p];
+            bank_want[b][p] = 1'b1;
             pixel_word[b][p] = pixel_word[b][p] | texel_word[4*p + c];
           end
         end
@@ -211,9 +210,9 @@ module txd_scheduler (
   logic       quad_open;
 
   assign credit_ok = credit != 4'd0;
-  assign t_resident = (t_touched & ~t_hit) == 4'b0000;
+  assign t_resident = (t_touched & ~t_hit) == '0;
   assign issue = credit_ok & (s_valid ? (s_state == RUN) : (t_valid & t_resident));
-  assign quad_finishing = issue & pass_finishing & current_last;
+  assign quad_finishing = issue & pass_finishing;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -265,32 +264,52 @@ module txd_scheduler (
   end
 
   // MISS SEQUENCE
-  // Victims are taken round robin. The pointer steps one slot a cycle past slots that the pass in S or
-  // the pass in T uses, so the test is eight small compares instead of a search over 64 slots.
-  logic [5:0] victim;
-  logic [1:0] fill_group;
-  logic [3:0] missing;
-  logic [1:0] next_missing;
-  logic       victim_excluded;
-  logic       more_missing;
+  // Victims are taken round robin. The pointer steps one slot a cycle past slots that the quad in S or
+  // the quad in T uses, so the test is 32 small compares instead of a search over 64 slots. Entries are
+  // numbered 4p + w, for group w of pixel p's window.
+  logic [5:0]  victim;
+  logic [3:0]  fill_group;
+  logic [15:0] missing;
+  logic [3:0]  next_missing;
+  logic [15:0] fill_match;
+  logic        victim_excluded;
+  logic        more_missing;
+  logic [1:0]  next_pixel;
+  logic [1:0]  next_window;
 
   assign missing = s_touched & ~s_hit;
+  assign next_pixel = next_missing[3:2];
+  assign next_window = next_missing[1:0];
 
   always_comb begin
-    next_missing = 2'd3;
-    for (int w = 2; w >= 0; w--) begin
-      if (missing[w]) begin
-        next_missing = 2'(w);
+    next_missing = 4'd15;
+    for (int k = 14; k >= 0; k--) begin
+      if (missing[k]) begin
+        next_missing = 4'(k);
       end
     end
 
     victim_excluded = 1'b0;
-    for (int w = 0; w < 4; w++) begin
-      victim_excluded = victim_excluded | (s_hit[w] & (s_slot[w] == victim));
-      victim_excluded = victim_excluded | (t_held & t_hit[w] & (t_slot[w] == victim));
+    for (int p = 0; p < 4; p++) begin
+      for (int w = 0; w < 4; w++) begin
+        victim_excluded = victim_excluded | (s_hit[p][w] & (s_slot[p][w] == victim));
+        victim_excluded = victim_excluded | (t_held & t_hit[p][w] & (t_slot[p][w] == victim));
+      end
     end
+  end
 
-    more_missing = (missing & ~(4'b0001 << fill_group)) != 4'b0000;
+  // GROUP BEING FILLED
+  // Every entry of the quad in S that names the group being filled takes its slot at the fill's end, so a
+  // group that several pixels need is fetched once.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int w = 0; w < 4; w++) begin
+        fill_match[4*p + w] = missing[4*p + w] & (s_surface[p] == fill_surface)
+                            & ((w[0] ? s_gx1[p] : s_gx0[p]) == fill_gx)
+                            & ((w[1] ? s_gy1[p] : s_gy0[p]) == fill_gy);
+      end
+    end
+    more_missing = (missing & ~fill_match) != '0;
   end
 
   // S STATE
@@ -343,11 +362,13 @@ module txd_scheduler (
       tag_write <= 1'b0;
       tag_set_valid <= 1'b0;
       tag_clear <= 1'b0;
+      tag_clear_surface <= 1'b0;
       bank_reads_idle <= 1'b0;
     end else begin
       s_valid <= s_valid_next;
       s_state <= next_state;
       tag_clear <= invalidate;
+      tag_clear_surface <= surface_clear;
       bank_reads_idle <= s_valid_next & (next_state != RUN);
       tag_write <= 1'b0;
       tag_set_valid <= 1'b0;
@@ -373,9 +394,15 @@ module txd_scheduler (
     if (s_valid && s_state == PICK && !victim_excluded) begin
       fill_group <= next_missing;
       fill_slot <= victim;
-      fill_surface <= s_surface;
-      fill_gx <= next_missing[0] ? s_gx1 : s_gx0;
-      fill_gy <= next_missing[1] ? s_gy1 : s_gy0;
+      fill_surface <= s_surface[next_pixel];
+      fill_gx <= next_window[0] ? s_gx1[next_pixel] : s_gx0[next_pixel];
+      fill_gy <= next_window[1] ? s_gy1[next_pixel] : s_gy0[next_pixel];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (surface_clear) begin
+      tag_clear_id <= surface_clear_id;
     end
   end
 
@@ -384,7 +411,7 @@ module txd_scheduler (
   assign tag_write_gx = fill_gx;
   assign tag_write_gy = fill_gy;
 
-  // PASS HOLD
+  // QUAD HOLD
   logic s_clk;
 
   txd_clock_gate s_gate (
@@ -406,17 +433,19 @@ module txd_scheduler (
     s_row0 <= t_row0;
     s_row1 <= t_row1;
     s_frac <= t_frac;
-    s_last <= t_last;
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
       s_hit <= t_hit;
       s_slot <= t_slot;
-    end else if (s_valid && s_state == PICK && !victim_excluded) begin
-      s_slot[next_missing] <= victim;
     end else if (s_valid && s_state == WAIT && fill_done) begin
-      s_hit[fill_group] <= 1'b1;
+      for (int k = 0; k < 16; k++) begin
+        if (fill_match[k]) begin
+          s_hit[k/4][k%4] <= 1'b1;
+          s_slot[k/4][k%4] <= fill_slot;
+        end
+      end
     end
     if (take || issue) begin
       for (int b = 0; b < 8; b++) begin
@@ -435,7 +464,11 @@ module txd_scheduler (
       assert (!(fill_done && !(s_valid && s_state == WAIT)))
         else $error("txd_scheduler: fill_done without an open fill");
       assert (!(invalidate && !front_quiet))
-        else $error("txd_scheduler: invalidate while a pass is in F, T or S");
+        else $error("txd_scheduler: invalidate while a quad is in F, T or S");
+      assert (!(surface_clear && !front_quiet))
+        else $error("txd_scheduler: descriptor write while a quad is in F, T or S");
+      assert (!(s_valid && s_state == WAIT && fill_done && !fill_match[fill_group]))
+        else $error("txd_scheduler: the group filled is not one that the quad in S misses");
     end
   end
 

@@ -1,45 +1,41 @@
-// Tag stage with the 64 group tags, looking up one pass window a cycle.
+// Tag stage with the 64 group tags, looking up every pixel's window of a quad in one cycle.
 module txd_tags (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  scan_en,
 
-  // PASS FROM FOOTPRINT
+  // QUAD FROM FOOTPRINT
   input  logic                  pass_valid,
   output logic                  pass_ready,
-  input  logic [3:0]            pass_surface,
-  input  logic [10:0]           pass_gx0,
-  input  logic [10:0]           pass_gx1,
-  input  logic [10:0]           pass_gy0,
-  input  logic [10:0]           pass_gy1,
-  input  logic [3:0]            pass_touched,
-  input  logic [3:0]            pass_mask,
+  input  logic [3:0][3:0]       pass_surface,
+  input  logic [3:0][10:0]      pass_gx0,
+  input  logic [3:0][10:0]      pass_gx1,
+  input  logic [3:0][10:0]      pass_gy0,
+  input  logic [3:0][10:0]      pass_gy1,
+  input  logic [3:0][3:0]       pass_touched,
   input  logic [3:0][3:0]       pass_column0,
   input  logic [3:0][3:0]       pass_column1,
   input  logic [3:0][3:0]       pass_row0,
   input  logic [3:0][3:0]       pass_row1,
   input  logic [3:0][15:0]      pass_frac,
-  input  logic                  pass_last,
 
-  // PASS TO SCHEDULER
-  output logic                  t_valid,     // a pass may move to S in this cycle
+  // QUAD TO SCHEDULER
+  output logic                  t_valid,     // a quad may move to S in this cycle
   input  logic                  t_ready,
-  output logic                  t_held,      // T holds a pass, looked up or not
-  output logic [3:0]            t_surface,
-  output logic [10:0]           t_gx0,
-  output logic [10:0]           t_gx1,
-  output logic [10:0]           t_gy0,
-  output logic [10:0]           t_gy1,
-  output logic [3:0]            t_touched,
-  output logic [3:0]            t_mask,
+  output logic                  t_held,      // T holds a quad, looked up or not
+  output logic [3:0][3:0]       t_surface,
+  output logic [3:0][10:0]      t_gx0,
+  output logic [3:0][10:0]      t_gx1,
+  output logic [3:0][10:0]      t_gy0,
+  output logic [3:0][10:0]      t_gy1,
+  output logic [3:0][3:0]       t_touched,
   output logic [3:0][3:0]       t_column0,
   output logic [3:0][3:0]       t_column1,
   output logic [3:0][3:0]       t_row0,
   output logic [3:0][3:0]       t_row1,
   output logic [3:0][15:0]      t_frac,
-  output logic                  t_last,
-  output logic [3:0]            t_hit,       // touched groups only
-  output logic [3:0][5:0]       t_slot,
+  output logic [3:0][3:0]       t_hit,       // touched groups only
+  output logic [3:0][3:0][5:0]  t_slot,
 
   // TAG WRITES
   input  logic                  tag_write,        // write the tag with its valid bit clear
@@ -48,7 +44,9 @@ module txd_tags (
   input  logic [3:0]            tag_write_surface,
   input  logic [10:0]           tag_write_gx,
   input  logic [10:0]           tag_write_gy,
-  input  logic                  tag_clear
+  input  logic                  tag_clear,
+  input  logic                  tag_clear_surface,
+  input  logic [3:0]            tag_clear_id
 );
 
   // TAG ARRAY
@@ -90,7 +88,7 @@ module txd_tags (
       tag_valid <= '0;
     end else begin
       for (int i = 0; i < 64; i++) begin
-        if (entry_write[i]) begin
+        if (entry_write[i] || (tag_clear_surface && tag_surface[i] == tag_clear_id)) begin
           tag_valid[i] <= 1'b0;
         end else if (tag_set_valid && tag_write_slot == 6'(i)) begin
           tag_valid[i] <= 1'b1;
@@ -100,14 +98,14 @@ module txd_tags (
   end
 
   // T CONTROL
-  // A lookup registered at an edge where the tags changed is stale, so the pass in T looks up again
-  // before it may leave. A pass never leaves in a cycle with a tag write either.
+  // A lookup registered at an edge where the tags changed is stale, so the quad in T looks up again
+  // before it may leave. A quad never leaves in a cycle with a tag write either.
   logic t_stale;
   logic tag_change;
   logic t_advance;
   logic t_load;
 
-  assign tag_change = tag_write | tag_set_valid | tag_clear;
+  assign tag_change = tag_write | tag_set_valid | tag_clear | tag_clear_surface;
   assign t_valid = t_held & ~t_stale & ~tag_change;
   assign t_advance = t_valid & t_ready;
   assign pass_ready = ~t_held | t_advance;
@@ -123,13 +121,13 @@ module txd_tags (
     end
   end
 
-  // LOOKUP WINDOW
-  logic [3:0]  lookup_surface;
-  logic [10:0] lookup_gx0;
-  logic [10:0] lookup_gx1;
-  logic [10:0] lookup_gy0;
-  logic [10:0] lookup_gy1;
-  logic [3:0]  lookup_touched;
+  // LOOKUP WINDOWS
+  logic [3:0][3:0]  lookup_surface;
+  logic [3:0][10:0] lookup_gx0;
+  logic [3:0][10:0] lookup_gx1;
+  logic [3:0][10:0] lookup_gy0;
+  logic [3:0][10:0] lookup_gy1;
+  logic [3:0][3:0]  lookup_touched;
 
   assign lookup_surface = t_load ? pass_surface : t_surface;
   assign lookup_gx0 = t_load ? pass_gx0 : t_gx0;
@@ -139,40 +137,45 @@ module txd_tags (
   assign lookup_touched = t_load ? pass_touched : t_touched;
 
   // COMPARE
-  // Each entry compares both columns, both rows and the surface once, and the four groups share the results.
-  logic [63:0]      column0_match;
-  logic [63:0]      column1_match;
-  logic [63:0]      row0_match;
-  logic [63:0]      row1_match;
-  logic [63:0]      surface_match;
-  logic [3:0][63:0] group_match;
+  // For each pixel, every entry compares both columns, both rows and the surface once, and the pixel's four
+  // groups share the results.
+  logic [3:0][63:0]      column0_match;
+  logic [3:0][63:0]      column1_match;
+  logic [3:0][63:0]      row0_match;
+  logic [3:0][63:0]      row1_match;
+  logic [3:0][63:0]      surface_match;
+  logic [3:0][3:0][63:0] group_match;
 
   always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      column0_match[i] = tag_gx[i] == lookup_gx0;
-      column1_match[i] = tag_gx[i] == lookup_gx1;
-      row0_match[i] = tag_gy[i] == lookup_gy0;
-      row1_match[i] = tag_gy[i] == lookup_gy1;
-      surface_match[i] = tag_valid[i] & (tag_surface[i] == lookup_surface);
-      group_match[0][i] = surface_match[i] & column0_match[i] & row0_match[i];
-      group_match[1][i] = surface_match[i] & column1_match[i] & row0_match[i];
-      group_match[2][i] = surface_match[i] & column0_match[i] & row1_match[i];
-      group_match[3][i] = surface_match[i] & column1_match[i] & row1_match[i];
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 64; i++) begin
+        column0_match[p][i] = tag_gx[i] == lookup_gx0[p];
+        column1_match[p][i] = tag_gx[i] == lookup_gx1[p];
+        row0_match[p][i] = tag_gy[i] == lookup_gy0[p];
+        row1_match[p][i] = tag_gy[i] == lookup_gy1[p];
+        surface_match[p][i] = tag_valid[i] & (tag_surface[i] == lookup_surface[p]);
+        group_match[p][0][i] = surface_match[p][i] & column0_match[p][i] & row0_match[p][i];
+        group_match[p][1][i] = surface_match[p][i] & column1_match[p][i] & row0_match[p][i];
+        group_match[p][2][i] = surface_match[p][i] & column0_match[p][i] & row1_match[p][i];
+        group_match[p][3][i] = surface_match[p][i] & column1_match[p][i] & row1_match[p][i];
+      end
     end
   end
 
   // ENCODE
   // At most one entry matches a group, so the slot number is the OR of the matching indices.
-  logic [3:0]      lookup_hit;
-  logic [3:0][5:0] lookup_slot;
+  logic [3:0][3:0]      lookup_hit;
+  logic [3:0][3:0][5:0] lookup_slot;
 
   always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      lookup_hit[w] = lookup_touched[w] & (|group_match[w]);
-      lookup_slot[w] = 6'd0;
-      for (int i = 0; i < 64; i++) begin
-        if (group_match[w][i]) begin
-          lookup_slot[w] = lookup_slot[w] | 6'(i);
+    for (int p = 0; p < 4; p++) begin
+      for (int w = 0; w < 4; w++) begin
+        lookup_hit[p][w] = lookup_touched[p][w] & (|group_match[p][w]);
+        lookup_slot[p][w] = 6'd0;
+        for (int i = 0; i < 64; i++) begin
+          if (group_match[p][w][i]) begin
+            lookup_slot[p][w] = lookup_slot[p][w] | 6'(i);
+          end
         end
       end
     end
@@ -202,13 +205,11 @@ module txd_tags (
     t_gy0 <= pass_gy0;
     t_gy1 <= pass_gy1;
     t_touched <= pass_touched;
-    t_mask <= pass_mask;
     t_column0 <= pass_column0;
     t_column1 <= pass_column1;
     t_row0 <= pass_row0;
     t_row1 <= pass_row1;
     t_frac <= pass_frac;
-    t_last <= pass_last;
   end
 
   // DUPLICATE TAG CHECK
