@@ -1,37 +1,40 @@
 Floorplan
 =========
 
-``txd`` is a rectangle of 238.896 um by 149.31 um, long side west to east, with the eight texel banks in two groups
+``txd`` is a rectangle of 252.288 um by 157.68 um, long side west to east, with the eight texel banks in two groups
 about the centre, the crossbar and tap registers between them, and the header cache on the south edge. The scripts
 in ``flow/`` find every macro and port by query and place them from the core's outline, so the positions below
-follow from the outline and the rules given here. The figures come from run ``place-2`` (``runs/place_2.rst``).
+follow from the outline and the rules given here. Positions and figures that depend on the outline come from run
+``route-4`` (``runs/route_4.rst``).
 
 Outline
 -------
 
 The outline is set for 46% starting utilization: the standard cells of the netlist after the scan swap, plus the
 nine SRAMs, over the core. The scan swap replaces every ``DFFHQN`` flip-flop by the ``SDFH`` of the same drive,
-which is 0.27 um wider, so it adds 0.0729 um2 for each of the 12,243 registers.
+which is 0.27 um wider, so it adds 0.0729 um2 for each of the 12,706 registers. The figures are those of the RTL
+that looks up a window per pixel (``runs/synth_windows.rst``). The first outline, 238.896 um by 149.31 um, was set the
+same way for the RTL with one window a pass, and gave 46.0% for it.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area (um2)
-   * - standard cells of the synthesized netlist (Liberty)
-     - 8,433.5
-   * - scan swap, 12,243 x 0.0729
-     - 892.5
+   * - standard cells of the netlist, as the floorplan reads it
+     - 10,235.7
+   * - scan swap, 12,706 x 0.0729
+     - 926.3
    * - nine SRAMs, 16.72 um by 42 um each
      - 6,320.2
    * - together
-     - 15,646.2
+     - 17,482.2
    * - core for 46%
-     - 34,013.5
+     - 38,004.8
 
 The core is inset by 2.16 um (eight rows) on every side, so that macro corners on 2.16 um steps from the core's
 origin put every SRAM pin on an M4 track. With a core of height h, a die of 1.6:1 needs a core width of
-1.6 h + 2.592 um, and h = 144.99 um gives the area above. Snapped to whole rows and sites, that is:
+1.6 h + 2.592 um, and h = 153.36 um gives the area above. Snapped to whole rows and sites, that is:
 
 .. list-table::
    :header-rows: 1
@@ -39,19 +42,19 @@ origin put every SRAM pin on an M4 track. With a core of height h, a die of 1.6:
    * - item
      - value
    * - core
-     - 4,344 sites by 537 rows, 234.576 um by 144.99 um, 34,011.2 um2, origin at (2.16, 2.16)
+     - 4,592 sites by 568 rows, 247.968 um by 153.36 um, 38,028.4 um2, origin at (2.16, 2.16)
    * - die
-     - 238.896 um by 149.31 um, 35,669.6 um2, 1.600:1
+     - 252.288 um by 157.68 um, 39,780.8 um2, 1.600:1
    * - starting utilization
-     - 15,646.2 / 34,011.2 = 46.0%
+     - 17,482.2 / 38,028.4 = 46.0%
 
-The flow's floorplan reports 15,647 um2 at 46% just after the scan swap, and 14,754 um2 before it. Taps add 120 um2
-(46.4%). The outline is in ``flow/config.mk``.
+The flow's floorplan reports 17,483 um2 at 46% just after the scan swap, and 16,556 um2 before it. The outline is in
+``flow/config.mk``.
 
 Macros
 ------
 
-Banks of x[1] = 0 (0, 2, 4, 6) sit west of the centre line at x = 119.448 um and banks of x[1] = 1 east of it. Each
+Banks of x[1] = 0 (0, 2, 4, 6) sit west of the centre line at x = 126.144 um and banks of x[1] = 1 east of it. Each
 group is an inner and an outer column of two banks, and every bank faces its pins, which are all on one edge, to the
 centre, so the west group is mirrored. The lower banks start 32.4 um above the core's south edge, which leaves the
 south strip to the miss unit, the decoders and the through bus. Each upper bank starts on the first 2.16 um step
@@ -65,27 +68,27 @@ above the top of its lower one, 1.2 um higher. Origins are the lower left corner
      - y
      - orientation
    * - banks 4 and 6 (west, outer column)
-     - 54.0
+     - 60.48
      - 34.56 and 77.76
      - mirrored (MY)
    * - banks 0 and 2 (west, inner column)
-     - 75.6
+     - 82.08
      - 34.56 and 77.76
      - mirrored (MY)
    * - banks 1 and 3 (east, inner column)
-     - 146.88
+     - 153.36
      - 34.56 and 77.76
      - R0
    * - banks 5 and 7 (east, outer column)
-     - 168.48
+     - 174.96
      - 34.56 and 77.76
      - R0
    * - header cache
-     - 110.16
+     - 118.8
      - 2.16
      - R0
 
-- The crossbar gap between the inner columns is 54.56 um wide, and the strip above the banks is 27.4 um high.
+- The crossbar gap between the inner columns is 54.56 um wide, and the strip above the banks is 35.76 um high.
 - The channel between the columns of a group is 4.88 um wide. The outer column's wires reach the centre through it
   and over the inner column on M6.
 - The header cache is flush with the core's south edge below the crossbar gap, with its pins to the west where the
@@ -115,19 +118,19 @@ Pins
    * - ``quad_in_*``
      - north
      - M5
-     - west half, x = 21.5 to 114.1 um, 0.48 um pitch
+     - west half, x = 28.1 to 120.8 um, 0.48 um pitch
    * - ``quad_out_*``
      - north
      - M5
-     - east half, x = 124.2 to 186.2 um, 0.48 um pitch
+     - east half, x = 131.0 to 192.9 um, 0.48 um pitch
    * - ``l1_*``
      - south
      - M5
-     - below the miss unit, x = 61.8 to 176.7 um, 0.384 um pitch
+     - below the miss unit, x = 68.6 to 183.4 um, 0.384 um pitch
    * - ``test_mode``, ``scan_*``
      - south
      - M5
-     - east of the L1 ports, x = 181.8 to 197.7 um
+     - east of the L1 ports, x = 188.6 to 204.4 um
    * - ``lsu_in_*``
      - west
      - M4
@@ -146,9 +149,8 @@ Through-bus band
 
 The through bus enters and leaves in a band of the south strip, from the core's south edge to 30.24 um above it,
 below the banks and clear of the crossbar. Its first stage is held to the western third of the core
-(x = 2.16 to 80.35 um) and its second stage to the eastern third (x = 158.54 to 236.74 um) by placement regions over
-the band. Other cells may use the regions too. In ``place-2`` the first stage was placed from x = 70.1 to 79.0 um and
-the second from x = 158.5 to 218.8 um.
+(x = 2.16 to 84.82 um) and its second stage to the eastern third (x = 167.47 to 250.13 um) by placement regions over
+the band. Other cells may use the regions too.
 
 Clock tree
 ----------

@@ -30,11 +30,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # FLOORPLAN
-# The core is 4,344 sites by 537 rows (234.576 um by 144.99 um), inset by 2.16 um on every side, eight rows, so
+# The core is 4,592 sites by 568 rows (247.968 um by 153.36 um), inset by 2.16 um on every side, eight rows, so
 # that macro rows and the M4 tracks of the SRAM pins line up. That gives 46% starting utilization with scan flops
-# in, and a die of 238.896 um by 149.31 um, 1.6:1 (doc/floorplan.rst).
-export DIE_AREA = 0 0 238.896 149.31
-export CORE_AREA = 2.16 2.16 236.736 147.15
+# in, and a die of 252.288 um by 157.68 um, 1.6:1 (doc/floorplan.rst).
+export DIE_AREA = 0 0 252.288 157.68
+export CORE_AREA = 2.16 2.16 250.128 155.52
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
 # Scan flip-flops replace the plain ones right after the floorplan, so that placement sees their real size.
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/post_floorplan.tcl
