@@ -169,5 +169,9 @@ handoff: gds
 	    || { tail -20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
 	done
 
+# The sign-off command and the project's own checks both run, and either failing fails the target.
 signoff: gds
-	$(SIGNOFF)
+	@status=0; \
+	$(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
