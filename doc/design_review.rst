@@ -19,7 +19,7 @@ case, its severity, the fix that the specification now carries, and the test or 
        writes G into one slot, then B fills G again into another, and a later lookup hits two slots. In a second form,
        B's registered hit is evicted by A's victim choice and B reads the wrong group.
      - high
-     - Every tag write makes the pass in T look up again one cycle later. Victims exclude the slots of the passes in S
+     - Every tag write makes the quad in T look up again one cycle later. Victims exclude the slots of the quads in S
        and T.
      - assertion in ``txd_tags`` that no two valid tags are equal; bench run ``test=evict`` (back-to-back quads entering
        new groups, more groups than slots)
