@@ -44,10 +44,8 @@ package txd_ref_pkg;
   endfunction
 
   typedef struct packed {
-    logic [2:0] passes;        // 1 or 4
-    logic [2:0] first_cycles;  // bank cycles of the first pass
-    logic [4:0] total_cycles;  // bank cycles over all passes
-    logic [4:0] groups;        // distinct groups read
+    logic [2:0] bank_cycles;  // 1 to 4
+    logic [4:0] groups;       // distinct groups read
   } schedule_t;
 
   int unsigned texels_by_format [8];  // fetches by {rate, mode}
@@ -249,7 +247,7 @@ package txd_ref_pkg;
       return result;
     endfunction
 
-    // PASSES AND BANK CYCLES
+    // BANK CYCLES
 
     // texel c of pixel p as {surface, x, y}
     static function void quad_texels(descriptor_set_t ds, logic [191:0] pixels, output logic [3:0] surface [16],
@@ -301,58 +299,19 @@ package txd_ref_pkg;
       return most;
     endfunction
 
+    // every quad is one lookup pass, so its cost is the bank cycles of all 16 texels together
     static function schedule_t schedule_of(descriptor_set_t ds, logic [191:0] pixels);
       schedule_t s;
       logic [3:0] surface [16];
       int x [16];
       int y [16];
-      int gx0;
-      int gy0;
-      bit single;
-      int cycles;
-      group_key_t keys [$];
-      group_key_t key;
-      bit seen;
+      group_key_t keys [16];
+      int count;
 
       quad_texels(ds, pixels, surface, x, y);
-
-      gx0 = x[0] >> 3;
-      gy0 = y[0] >> 3;
-      for (int t = 1; t < 16; t++) begin
-        if ((x[t] >> 3) < gx0) gx0 = x[t] >> 3;
-        if ((y[t] >> 3) < gy0) gy0 = y[t] >> 3;
-      end
-      single = 1;
-      for (int t = 0; t < 16; t++) begin
-        if (surface[t] != surface[0]) single = 0;
-        if ((x[t] >> 3) > gx0 + 1) single = 0;
-        if ((y[t] >> 3) > gy0 + 1) single = 0;
-      end
-
-      if (single) begin
-        s.passes = 3'd1;
-        cycles = bank_cycles_of(surface, x, y, 16'hFFFF);
-        s.first_cycles = 3'(cycles);
-        s.total_cycles = 5'(cycles);
-      end else begin
-        s.passes = 3'd4;
-        s.total_cycles = 5'd0;
-        for (int i = 0; i < 4; i++) begin
-          cycles = bank_cycles_of(surface, x, y, 16'hF << (4 * i));
-          if (i == 0) s.first_cycles = 3'(cycles);
-          s.total_cycles = s.total_cycles + 5'(cycles);
-        end
-      end
-
-      for (int t = 0; t < 16; t++) begin
-        key = {surface[t], 11'(x[t] >> 3), 11'(y[t] >> 3)};
-        seen = 0;
-        foreach (keys[k]) begin
-          if (keys[k] == key) seen = 1;
-        end
-        if (!seen) keys.push_back(key);
-      end
-      s.groups = 5'(keys.size());
+      s.bank_cycles = 3'(bank_cycles_of(surface, x, y, 16'hFFFF));
+      quad_groups(ds, pixels, keys, count);
+      s.groups = 5'(count);
       return s;
     endfunction
 

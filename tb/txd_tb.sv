@@ -368,7 +368,7 @@ module txd_tb;
     for (int q = 0; q < measured; q++) begin
       pixels = txd_bench::quad_shaded(regions[random_below(2)]);
       schedule = txd_ref::schedule_of(txd_bench::committed_descriptors(), pixels);
-      bank_cycles += longint'(schedule.total_cycles);
+      bank_cycles += longint'(schedule.bank_cycles);
       send_quad(pixels, 2);
     end
     txd_wait::drained(100000);
@@ -509,8 +509,8 @@ module txd_tb;
       pixels = {pixel(6, 8 * gx + 4, 8 * gy + 4, $urandom, $urandom), pixel(6, 8 * gx, 8 * gy + 4, $urandom, $urandom),
                 pixel(6, 8 * gx + 4, 8 * gy, $urandom, $urandom), pixel(6, 8 * gx, 8 * gy, $urandom, $urandom)};
       schedule = txd_ref::schedule_of(txd_bench::committed_descriptors(), pixels);
-      if (schedule.passes != 1 || schedule.total_cycles != 4) begin
-        fail("bench: the four-word footprint is not one pass of four bank cycles");
+      if (schedule.bank_cycles != 4) begin
+        fail("bench: the four-word footprint does not take four bank cycles");
       end
       send_quad(pixels, 30);
     end
@@ -543,12 +543,10 @@ module txd_tb;
                   pixel(6, x + random_below(8), y + random_below(8), $urandom, $urandom),
                   pixel(6, x + random_below(8), y + random_below(8), $urandom, $urandom)};
         schedule = txd_ref::schedule_of(txd_bench::committed_descriptors(), pixels);
-        if (schedule.passes == 1 && schedule.total_cycles >= 2) break;
+        if (schedule.bank_cycles >= 2) break;
       end
-      if (schedule.passes == 1) begin
-        by_cycles[schedule.total_cycles]++;
-        send_quad(pixels, 32);
-      end
+      by_cycles[schedule.bank_cycles]++;
+      send_quad(pixels, 32);
     end
     txd_wait::drained(10000);
     check_spacing(32, "random bank conflicts");
@@ -557,7 +555,7 @@ module txd_tb;
     check_counters();
   endtask
 
-  // a random walk over large surfaces, with jumps, so that most passes miss one to four groups
+  // a random walk over large surfaces, with jumps, so that most quads miss one to four groups
   task automatic run_misses();
     int surface;
     int x [3];
@@ -677,7 +675,7 @@ module txd_tb;
       txd_wait::drained(20000);
     end
 
-    // passes at group corners over 100 groups, so that most hit some groups and miss others
+    // quads at group corners over 100 groups, so that most hit some groups and miss others
     for (int q = 0; q < 300; q++) begin
       for (int p = 0; p < 4; p++) begin
         pixels[48 * p +: 48] = pixel(9, 8 * random_range(21, 30) + 7 - random_below(2), 8 * random_range(21, 30) + 7
@@ -1321,64 +1319,145 @@ module txd_tb;
     run_window_conflicts();
   endtask
 
+  // Pixel p reads columns with x[1] = p[0] and rows with y[1] = p[1], so the four pixels share no bank and the
+  // quad takes one bank cycle wherever their windows lie.
+  function automatic logic [191:0] quad_apart(int surface [4], region_t regions [$]);
+    logic [191:0] pixels;
+    region_t region;
+    int x;
+    int y;
+    for (int p = 0; p < 4; p++) begin
+      region = regions[surface[p]];
+      x = 4 * random_range((region.x0 + 3) / 4, (region.x1 - 3) / 4) + 2 * (p % 2);
+      y = 4 * random_range((region.y0 + 3) / 4, (region.y1 - 3) / 4) + 2 * (p / 2);
+      pixels[48 * p +: 48] = pixel(region.surface, x, y, $urandom, $urandom);
+    end
+    return pixels;
+  endfunction
+
+  // the quad of (0,0), (18,0), (0,2) and (18,2), moved by a multiple of four texels, which keeps its banks
+  function automatic logic [191:0] quad_far(int surface);
+    int x;
+    int y;
+    x = 4 * random_range(0, 2);
+    y = 4 * random_range(0, 2);
+    return {pixel(surface, x + 18, y + 2, $urandom, $urandom), pixel(surface, x, y + 2, $urandom, $urandom),
+            pixel(surface, x + 18, y, $urandom, $urandom), pixel(surface, x, y, $urandom, $urandom)};
+  endfunction
+
+  function automatic logic [191:0] quad_one_cycle(int kind, region_t regions [$]);
+    int surface [4];
+    int first;
+    case (kind)
+      0: return quad_far(5);
+      1: begin
+        first = random_range(0, 3);
+        for (int p = 0; p < 4; p++) begin
+          surface[p] = (p % 2 == 0) ? first : (first + 1) % 4;
+        end
+      end
+      default: begin
+        first = random_range(0, 3);
+        for (int p = 0; p < 4; p++) begin
+          surface[p] = (first + p) % 4;
+        end
+      end
+    endcase
+    return quad_apart(surface, regions);
+  endfunction
+
   task automatic run_window_conflicts();
     region_t regions [$];
     logic [191:0] pixels;
     schedule_t schedule;
+    string names [4];
     int latency;
-    int most [3];
-    int least [3];
-    int passes [3];
-    int count [3];
+    int most [4];
+    int counted [4];
+    int sent [4];
+    int count [5];
     int kind;
     int far;
     int near;
     int along;
     int across;
+    int unsigned requests_before;
 
     force_ready = 1;
     for (int s = 1; s <= 4; s++) begin
       add_surface(s, 128, 128, 0, 0);
       regions.push_back(txd_bench::group_region(s, 2, 2, 3, 3));
     end
+    add_surface(5, 128, 128, 0, 0);
+    regions.push_back(txd_bench::group_region(5, 0, 0, 4, 2));
     // these surfaces had other texels in the edge cases
     ring.write_register(8'h40, 32'h1);
     make_resident(regions);
     probe(regions[0]);
 
-    // alone into an empty block: mixed surfaces, wide quads, and pixels on one texel
-    for (int k = 0; k < 3; k++) begin
+    // QUADS OF ONE BANK CYCLE ALONE
+    names[0] = "one surface, windows apart";
+    names[1] = "two surfaces";
+    names[2] = "four surfaces";
+    names[3] = "four pixels on one texel";
+    for (int k = 0; k < 4; k++) begin
       most[k] = 0;
-      least[k] = 1000;
-      passes[k] = 0;
+      counted[k] = 0;
+      sent[k] = 0;
     end
-    for (int q = 0; q < 18; q++) begin
-      kind = q % 3;
-      case (kind)
-        0: pixels = {pixel(random_range(1, 4), 20, 20, $urandom, $urandom), pixel(4, 21, 22, $urandom, $urandom),
-                     pixel(3, 23, 17, $urandom, $urandom), pixel(1, 18, 19, $urandom, $urandom)};
-        1: pixels = {pixel(2, 30 + random_below(8), 36, $urandom, $urandom), pixel(2, 36, 17, $urandom, $urandom),
-                     pixel(2, 17, 36, $urandom, $urandom), pixel(2, 17, 17, $urandom, $urandom)};
-        default: pixels = {4{pixel(2, 20, 20, 64, 192)}};
-      endcase
+    for (int q = 0; q < 24; q++) begin
+      kind = q % 4;
+      if (q == 0) begin
+        pixels = {pixel(5, 18, 2, $urandom, $urandom), pixel(5, 0, 2, $urandom, $urandom),
+                  pixel(5, 18, 0, $urandom, $urandom), pixel(5, 0, 0, $urandom, $urandom)};
+      end else if (kind == 3) begin
+        pixels = {4{pixel(2, 20, 20, 64, 192)}};
+      end else begin
+        pixels = quad_one_cycle(kind, regions);
+      end
       schedule = txd_ref::schedule_of(txd_bench::committed_descriptors(), pixels);
-      txd_wait::quiet(20);
+      if (schedule.bank_cycles != 1) begin
+        fail($sformatf("bench: quad %h of kind %s takes %0d bank cycles, not 1", pixels, names[kind],
+                       schedule.bank_cycles));
+      end
+      txd_wait::quiet(40);
       send_quad(pixels, 60 + kind);
       txd_wait::drained(1000);
       latency = int'(quads.history[$].first_valid_cycle - quads.history[$].accept_cycle) - 1;
-      passes[kind] = int'(schedule.passes);
+      sent[kind]++;
+      if (quads.history[$].eligible) begin
+        counted[kind]++;
+      end else begin
+        fail($sformatf("%s alone: quad accepted at cycle %0d was not a conflict-free hit into an empty block",
+                       names[kind], quads.history[$].accept_cycle));
+      end
       if (latency > most[kind]) most[kind] = latency;
-      if (latency < least[kind]) least[kind] = latency;
+      if (latency > 11) begin
+        fail($sformatf("%s alone: quad %h took %0d cycles, above the hit latency limit of 11", names[kind], pixels,
+                       latency));
+      end
     end
-    $display("mixed surfaces alone: %0d passes, %0d to %0d cycles", passes[0], least[0], most[0]);
-    $display("wide quads alone: %0d passes, %0d to %0d cycles", passes[1], least[1], most[1]);
-    $display("four pixels on one texel alone: %0d pass, %0d to %0d cycles", passes[2], least[2], most[2]);
-    if (passes[0] != 4 || passes[1] != 4 || passes[2] != 1) begin
-      fail("bench: the mixed and wide quads are not window conflicts");
+    for (int k = 0; k < 4; k++) begin
+      $display("%s alone: %0d quads of one bank cycle, %0d counted in the hit latency, at most %0d cycles", names[k],
+               sent[k], counted[k], most[k]);
     end
 
+    // A STREAM OF THEM
+    txd_wait::quiet(20);
+    requests_before = group_requests + header_requests;
+    for (int q = 0; q < 240; q++) begin
+      send_quad(quad_one_cycle(q % 3, regions), 63);
+    end
+    txd_wait::drained(10000);
+    if (group_requests + header_requests != requests_before) begin
+      fail($sformatf("quads apart: %0d L1 requests while every group was resident",
+                     group_requests + header_requests - requests_before));
+    end
+    check_accepts(63, "quads apart in a stream");
+    check_spacing(63, "quads apart in a stream");
+
     // Only pixel far reaches a third group row or column, through its second texel, and only pixel near sits one
-    // group lower, so the quad spans three groups and needs a pass for each pixel.
+    // group lower, so the windows differ; each quad still leaves after its own bank cycles.
     for (int q = 0; q < 48; q++) begin
       far = q % 4;
       near = (far + 1 + (q / 4) % 3) % 4;
@@ -1388,13 +1467,10 @@ module txd_tb;
         pixels[48 * p +: 48] = ((q / 12) % 2 == 0) ? pixel(3, across, along, $urandom, random_range(1, 255))
                                                    : pixel(3, along, across, random_range(1, 255), $urandom);
       end
-      schedule = txd_ref::schedule_of(txd_bench::committed_descriptors(), pixels);
-      if (schedule.passes != 4) begin
-        fail("bench: a quad over three group rows or columns is not a window conflict");
-      end
       send_quad(pixels, 71);
     end
     txd_wait::drained(100000);
+    check_spacing(71, "three group rows or columns");
 
     // streams of each kind
     for (int q = 0; q < 300; q++) begin
@@ -1413,17 +1489,17 @@ module txd_tb;
       send_quad(pixels, 70);
     end
     txd_wait::drained(100000);
-    for (int k = 0; k < 3; k++) begin
+    check_spacing(70, "mixed stream");
+    for (int k = 0; k < 5; k++) begin
       count[k] = 0;
     end
     foreach (quads.history[i]) begin
       if (quads.history[i].tag == 70) begin
-        kind = quads.history[i].passes == 4 ? 0 : (quads.history[i].bank_cycles > 1 ? 1 : 2);
-        count[kind]++;
+        count[quads.history[i].bank_cycles]++;
       end
     end
-    $display("mixed stream: %0d window conflicts, %0d bank conflicts, %0d conflict-free, all bit-exact", count[0],
-             count[1], count[2]);
+    $display("mixed stream: %0d of one bank cycle, %0d of two, %0d of three, %0d of four, all bit-exact", count[1],
+             count[2], count[3], count[4]);
     check_counters();
   endtask
 

@@ -88,6 +88,23 @@ package txd_tb_pkg;
   longint drop_start_cycle;
   longint drop_done_cycle;
 
+  // likewise for the last descriptor write of each surface, which drops that surface's groups and header lines
+  longint surface_drop_start [16];
+  longint surface_drop_done [16];
+
+  // the cycle after which a group of this surface, and its header line, must have been fetched for a quad accepted now
+  function automatic longint drop_after(logic [3:0] surface);
+    longint after;
+    after = 0;
+    if (drop_done_cycle > 0 && cycle > drop_done_cycle) begin
+      after = drop_start_cycle;
+    end
+    if (surface_drop_done[surface] > 0 && cycle > surface_drop_done[surface] && surface_drop_start[surface] > after) begin
+      after = surface_drop_start[surface];
+    end
+    return after;
+  endfunction
+
   // QUAD ACTIVITY
 
   int unsigned quads_accepted;
@@ -191,6 +208,10 @@ package txd_tb_pkg;
     last_beat_cycle = 0;
     drop_start_cycle = 0;
     drop_done_cycle = 0;
+    for (int s = 0; s < 16; s++) begin
+      surface_drop_start[s] = 0;
+      surface_drop_done[s] = 0;
+    end
     state_epoch = 0;
     write_stays_waiting = 0;
     for (int k = 0; k < HISTORY; k++) begin
@@ -629,17 +650,16 @@ package txd_tb_pkg;
           end
 
           "S": begin
-            fields = $sscanf(line, "%s %h %h %h %h %h %h %h %h %h %h %h %h", kind, number[0], number[1], number[2],
-                             number[3], number[4], number[5], number[6], number[7], number[8], number[9], number[10],
-                             number[11]);
-            if (fields != 13) begin
+            fields = $sscanf(line, "%s %h %h %h %h %h %h %h %h %h %h %h", kind, number[0], number[1], number[2],
+                             number[3], number[4], number[5], number[6], number[7], number[8], number[9], number[10]);
+            if (fields != 12) begin
               fail($sformatf("model cases: bad line: %s", line));
             end else begin
               quad = {pixel(number[0], number[7], number[8], 0, 0), pixel(number[0], number[5], number[6], 0, 0),
                       pixel(number[9], number[3], number[4], 0, 0), pixel(number[0], number[1], number[2], 0, 0)};
               s = txd_ref::schedule_of(set, quad);
-              if (int'(s.passes) != number[10] || int'(s.total_cycles) != number[11]) begin
-                fail($sformatf("model case S: %s gives %0d passes, %0d bank cycles", line, s.passes, s.total_cycles));
+              if (int'(s.bank_cycles) != number[10]) begin
+                fail($sformatf("model case S: %s gives %0d bank cycles", line, s.bank_cycles));
               end
             end
             count++;

@@ -28,16 +28,16 @@ module txd_tb_quads (
     int                tag;
     longint            accept_cycle;
     longint            first_valid_cycle;
-    int                passes;
     int                bank_cycles;
     bit                clean;
     bit                eligible;
     int                requests_at_accept;
     int                epoch_at_accept;
-    longint            drop_after;   // groups must have been fetched after this cycle
     int                conflict_low;
     logic [37:0]       addresses [$];
     logic [37:0]       groups [$];
+    logic [37:0]       group_lines [$];
+    longint            group_drop_after [$];  // the group and its header line must have been fetched after this cycle
   } entry_t;
 
   typedef struct packed {
@@ -45,7 +45,6 @@ module txd_tb_quads (
     longint accept_cycle;
     longint first_valid_cycle;
     longint output_cycle;
-    int     passes;
     int     bank_cycles;
     bit     eligible;
   } record_t;
@@ -132,6 +131,8 @@ module txd_tb_quads (
       entry.addresses.push_back(line);
       entry.addresses.push_back(group);
       entry.groups.push_back(group);
+      entry.group_lines.push_back(line);
+      entry.group_drop_after.push_back(drop_after(keys[k][25:22]));
       needed[line] = needed.exists(line) ? needed[line] + 1 : 1;
       needed[group] = needed.exists(group) ? needed[group] + 1 : 1;
     end
@@ -150,10 +151,10 @@ module txd_tb_quads (
     entry.choices++;
     add_needs(entry, set);
     schedule = txd_ref::schedule_of(set, entry.pixels);
-    if (int'(schedule.total_cycles) - int'(schedule.passes) < entry.conflict_low) begin
-      entry.conflict_low = int'(schedule.total_cycles) - int'(schedule.passes);
+    if (int'(schedule.bank_cycles) - 1 < entry.conflict_low) begin
+      entry.conflict_low = int'(schedule.bank_cycles) - 1;
     end
-    conflict_high += unsigned'(int'(schedule.total_cycles) - 1);
+    conflict_high += unsigned'(int'(schedule.bank_cycles) - 1);
   endfunction
 
   function automatic entry_t accept(logic [191:0] pixels, int tag);
@@ -173,9 +174,8 @@ module txd_tb_quads (
       add_choice(entry, txd_bench::pending_descriptors());
     end
     schedule = txd_ref::schedule_of(set, pixels);
-    entry.passes = int'(schedule.passes);
-    entry.bank_cycles = int'(schedule.total_cycles);
-    entry.clean = schedule.passes == 1 && schedule.total_cycles == 1;
+    entry.bank_cycles = int'(schedule.bank_cycles);
+    entry.clean = schedule.bank_cycles == 1;
 
     // a conflict-free hit into an empty front end counts toward the hit latency
     earlier_clean = 1;
@@ -189,7 +189,6 @@ module txd_tb_quads (
                      && cycle - core_reset_rise_cycle > 64;
     entry.requests_at_accept = int'(group_requests + header_requests);
     entry.epoch_at_accept = state_epoch;
-    entry.drop_after = (drop_done_cycle > 0 && cycle > drop_done_cycle) ? drop_start_cycle : 0;
     last_accept_cycle = cycle;
     quads_accepted++;
     return entry;
@@ -231,10 +230,15 @@ module txd_tb_quads (
           fill_count++;
         end
       end
-      if (entry.drop_after > 0
-          && (!request_cycle.exists(entry.groups[i]) || request_cycle[entry.groups[i]] < entry.drop_after)) begin
-        fail($sformatf("quad accepted at cycle %0d read group %h without fetching it after an invalidate or reset",
+      if (entry.group_drop_after[i] > 0
+          && (!request_cycle.exists(entry.groups[i]) || request_cycle[entry.groups[i]] < entry.group_drop_after[i])) begin
+        fail($sformatf("quad accepted at cycle %0d read group %h without fetching it after a reset, an invalidate or a descriptor write",
                        entry.accept_cycle, entry.groups[i]));
+      end
+      if (entry.group_drop_after[i] > 0 && (!request_cycle.exists(entry.group_lines[i])
+                                            || request_cycle[entry.group_lines[i]] < entry.group_drop_after[i])) begin
+        fail($sformatf("quad accepted at cycle %0d read group %h with header line %h kept through a reset, an invalidate or a descriptor write",
+                       entry.accept_cycle, entry.groups[i], entry.group_lines[i]));
       end
     end
 
@@ -256,7 +260,6 @@ module txd_tb_quads (
     record.accept_cycle = entry.accept_cycle;
     record.first_valid_cycle = entry.first_valid_cycle;
     record.output_cycle = cycle;
-    record.passes = entry.passes;
     record.bank_cycles = entry.bank_cycles;
     record.eligible = entry.eligible;
     history.push_back(record);

@@ -327,6 +327,8 @@ module txd_tb_ring (
     if (is_descriptor(open_register)) begin
       registers[open_register] = open_value & register_mask(open_register);
       register_unsure[open_register] = 0;
+      surface_drop_start[open_register[5:2]] = open_cycle;
+      surface_drop_done[open_register[5:2]] = cycle;
     end else if (open_register == 8'h40 && open_value[0]) begin
       drop_start_cycle = open_cycle;
       drop_done_cycle = cycle;
