@@ -1100,6 +1100,7 @@ module txd_tb;
     region_t moved;
     int still_layout;
     int moved_layout [2];
+    int rate_layout;
     int unsigned requests_before;
 
     l1.latency_low = 10;
@@ -1171,14 +1172,113 @@ module txd_tb;
       txd_wait::drained(200000);
     end
 
-    // an invalidate taken while one pass fetches its groups one after another
+    // an invalidate taken while one quad fetches its groups one after another
     for (int round = 0; round < 4; round++) begin
       invalidate_in_pass(1, 64 * random_range(0, 6) + 62, 16 * random_range(0, 30) + 14);
+    end
+
+    rate_layout = txd_bench::new_layout(256, 256, 1, 0);
+    set_surface(5, rate_layout, 256, 256);
+    for (int round = 0; round < 3; round++) begin
+      invalidate_rate_change(rate_layout, 4 * round + random_range(0, 3));
+    end
+    for (int round = 0; round < 2; round++) begin
+      descriptor_moves(still, moved, moved_layout[round % 2]);
     end
     check_counters();
     l1.latency_low = 2;
     l1.latency_high = 8;
     probe(still);
+  endtask
+
+  // A tile of surface 5 has its header line and group 0 resident, and its line is then rewritten with every tile at
+  // three bits a component, at new offsets. After INVALIDATE, quads on group 0 and on group 1 must read three-beat
+  // groups at the new offsets, so neither the old header nor the old texels may be used.
+  task automatic invalidate_rate_change(int layout, int tile_x);
+    int tile_y;
+    int unsigned requests_before;
+    longint done_cycle;
+    logic [37:0] address;
+    descriptor_set_t set;
+
+    txd_wait::quiet(20);
+    tile_y = random_range(0, 15);
+    send_quad(txd_bench::quad_grid(5, 16 * tile_x + 2, 16 * tile_y + 2, 1), 55);
+    txd_wait::quiet(20);
+    requests_before = group_requests + header_requests;
+    send_quad(txd_bench::quad_grid(5, 16 * tile_x + 3, 16 * tile_y + 3, 1), 55);
+    txd_wait::quiet(20);
+    set = txd_bench::committed_descriptors();
+    if (group_requests + header_requests != requests_before
+        || txd_ref::tile_header(set[5], tile_x, tile_y) & 64'h1) begin
+      fail("bench: the tile of the rate change was not resident at two bits a component");
+    end
+
+    layouts[layout].rate_choice = 2;
+    txd_bench::make_line(layout, tile_x, tile_y);
+    layouts[layout].rate_choice = 1;
+    ring.write_register(8'h40, 32'h1);
+    done_cycle = cycle;
+    send_quad(txd_bench::quad_grid(5, 16 * tile_x + 2, 16 * tile_y + 2, 1), 55);
+    send_quad(txd_bench::quad_grid(5, 16 * tile_x + 10, 16 * tile_y + 2, 1), 55);
+    txd_wait::quiet(20);
+    for (int g = 0; g < 2; g++) begin
+      address = txd_ref::group_address_xy(set[5], 2 * tile_x + g, 2 * tile_y);
+      if (!(txd_ref::tile_header(set[5], tile_x, tile_y) & 64'h1) || legal_beats[address] != 3) begin
+        fail("bench: the rewritten tile is not at three bits a component");
+      end
+      if (!request_cycle.exists(address) || request_cycle[address] <= done_cycle) begin
+        fail($sformatf("rate change: group %0d of tile (%0d, %0d) not fetched as three beats at %h after INVALIDATE", g,
+                       tile_x, tile_y, address));
+      end
+    end
+  endtask
+
+  // Surface 4 is pointed at another image without INVALIDATE, then its size register is written with the value it
+  // holds. Each write must drop the groups and header lines of surface 4 and of no other surface.
+  task automatic descriptor_moves(region_t still, region_t moved, int layout);
+    logic [31:0] counts_before [2];
+    logic [31:0] counts_after [2];
+    int unsigned requests_before;
+
+    // after an invalidate the 25 groups take 25 slots in turn, and the 18 refills of surface 4 the next ones
+    txd_wait::quiet(20);
+    ring.write_register(8'h40, 32'h1);
+    make_resident('{still, moved});
+    for (int step = 0; step < 2; step++) begin
+      if (step == 0) begin
+        ring.write_register(8'h11, layouts[layout].base[31:0]);
+        ring.write_register(8'h12, {16'h0, layouts[layout].pitch_code, 2'b0, layouts[layout].base[37:32]});
+      end else begin
+        ring.write_register(8'h10, registers[8'h10]);
+      end
+      requests_before = group_requests;
+      for (int q = 0; q < 40; q++) begin
+        send_quad(txd_bench::quad_clean(moved), 56);
+      end
+      txd_wait::quiet(20);
+      if (group_requests == requests_before) begin
+        fail($sformatf("descriptor write %0d of surface 4: its quads fetched no group afterwards", step));
+      end
+
+      // surface 3 stays resident
+      ring.read_register(8'h49, counts_before[0]);
+      ring.read_register(8'h4A, counts_before[1]);
+      requests_before = group_requests + header_requests;
+      for (int q = 0; q < 40; q++) begin
+        send_quad(txd_bench::quad_clean(still), 57);
+      end
+      txd_wait::quiet(20);
+      ring.read_register(8'h49, counts_after[0]);
+      ring.read_register(8'h4A, counts_after[1]);
+      if (group_requests + header_requests != requests_before || counts_after[0] != counts_before[0] || counts_after[1] != counts_before[1]) begin
+        fail($sformatf("descriptor write %0d of surface 4: surface 3 fetched %0d lines and groups, FILL_COUNT %0d to %0d, HEADER_MISS_COUNT %0d to %0d",
+                       step, group_requests + header_requests - requests_before, counts_before[0], counts_after[0], counts_before[1],
+                       counts_after[1]));
+      end
+    end
+    $display("descriptor writes of surface 4: its groups fetched again, surface 3 resident (FILL_COUNT %0d, HEADER_MISS_COUNT %0d)",
+             counts_after[0], counts_after[1]);
   endtask
 
   // The quad reads four groups of four tiles on four header lines. The invalidate is taken after its first L1
