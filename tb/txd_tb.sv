@@ -1086,12 +1086,100 @@ module txd_tb;
     ring.background_percent = 0;
     quads.gap_percent = 0;
     txd_wait::drained(200000);
+    descriptor_write_in_flight();
     check_counters();
     for (int c = 0; c < 4; c++) begin
       ring.write_register(8'(8'h48 + c), 0);
     end
     check_counters();
     probe(regions[1]);
+  endtask
+
+  // Surface 2 is 4096 x 64 at base A. A write of its size to 256 x 64 is taken while a quad at u = 3000 is sent,
+  // and later a write of its base to B while a quad reads one resident group and one missing one. The quad is sent
+  // from a few cycles before the taken answer to a few after, so some are in F or T while the write waits. Each
+  // result must equal the model under the state before the write or after it; a mix of the two fails.
+  task automatic descriptor_write_in_flight();
+    int layout [2];
+    int trials;
+    int in_window;
+    int offset;
+    int step;
+    int delay;
+    int histogram [int];
+    longint open_cycle [$];
+    logic [47:0] reply;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [7:0] address;
+    logic [191:0] pixels;
+    logic [1:0] status;
+    string text;
+
+    force_ready = 1;
+    layout[0] = txd_bench::new_layout(4096, 64, 0, 0);
+    layout[1] = txd_bench::add_layout(layouts[layout[0]].base + (38'd1 << 31), layouts[layout[0]].pitch_code, 4,
+                                      38'(4 * layouts[layout[0]].lines_per_row) + 38'(random_range(16, 4096)), 0, 0);
+    trials = 24;
+    for (int t = 0; t < trials; t++) begin
+      set_surface(2, layout[0], 4096, 64);
+      // each trial starts with nothing of surface 2 resident
+      ring.write_register(8'h40, 32'h1);
+      txd_wait::quiet(20);
+      for (step = 0; step < 2; step++) begin
+        if (step == 0) begin
+          address = 8'h08;
+          data = {2'b0, 14'd63, 2'b0, 14'd255};
+          pixels = txd_bench::quad_grid(2, 3000 + random_below(8), 8 * random_range(0, 7) + 2, 1);
+        end else begin
+          // group (31, 0) resident under base A, group (31, 1) missing
+          send_quad(txd_bench::quad_grid(2, 250, 2, 1), 81);
+          txd_wait::quiet(20);
+          address = 8'h09;
+          data = layouts[layout[1]].base[31:0];
+          pixels = {pixel(2, 253, 8, $urandom, $urandom), pixel(2, 252, 8, $urandom, $urandom),
+                    pixel(2, 253, 7, $urandom, $urandom), pixel(2, 252, 7, $urandom, $urandom)};
+        end
+        delay = random_range(4, 22);
+        fork
+          begin
+            ring.exchange(2'd1, address, data, 4'd0, reply);
+            if (reply[41:40] != 2'd0) begin
+              fail($sformatf("bench: the descriptor write of trial %0d was answered %0d, not taken", t, reply[41:40]));
+            end
+            open_cycle.push_back(ring.open_cycle);
+          end
+          begin
+            repeat (delay) @(posedge clk);
+            send_quad(pixels, 80);
+          end
+        join
+        ring.poll_to_end(status, value);
+        txd_wait::quiet(20);
+      end
+    end
+
+    in_window = 0;
+    foreach (quads.history[i]) begin
+      if (quads.history[i].tag == 80 && open_cycle.size() > 0) begin
+        offset = int'(quads.history[i].accept_cycle - open_cycle.pop_front());
+        histogram[offset] = histogram.exists(offset) ? histogram[offset] + 1 : 1;
+        // the taken answer leaves about four cycles after the frame reached the node, and the core sees the
+        // request two or three cycles later
+        if (offset >= 2 && offset <= 8) begin
+          in_window++;
+        end
+      end
+    end
+    text = "";
+    foreach (histogram[k]) begin
+      text = {text, $sformatf(" %0d:%0d", k, histogram[k])};
+    end
+    $display("descriptor writes with a quad in flight: %0d quads, %0d accepted 2 to 8 cycles after the write reached the node; accept offsets%s",
+             2 * trials, in_window, text);
+    if (in_window < 8) begin
+      fail($sformatf("bench: only %0d quads were in the front end while a descriptor write waited", in_window));
+    end
   endtask
 
   task automatic run_invalidate();
