@@ -850,6 +850,9 @@ module txd_tb;
       txd_wait::drained(200000);
     end
 
+    core_reset_beats_owed(regions, 0);
+    core_reset_beats_owed(regions, 1);
+
     // in the test modes each reset pin acts past its synchronizers, so the node refuses at once
     test_mode = 1'b1;
     fork
@@ -888,6 +891,74 @@ module txd_tb;
     set_surface(2, 2, 256, 256);
     check_counters();
     probe(regions[1]);
+  endtask
+
+  // rst_n while the L1 holds unused credits and owes beats of a group read, none of them returned yet (partial = 0)
+  // or some (partial = 1). The L1 drops its requests and credits with rst_n, so the block must grant exactly four
+  // credits afterwards, and the quad that was dropped must come out bit-exact when it is sent again.
+  task automatic core_reset_beats_owed(region_t regions [$], bit partial);
+    logic [191:0] pixels;
+    logic [31:0] value;
+    bit ready;
+    int tries;
+
+    l1.latency_low = partial ? 4 : 40;
+    l1.latency_high = partial ? 30 : 60;
+    force_ready = 1;
+    ready = 0;
+    for (tries = 0; tries < 20 && !ready; tries++) begin
+      txd_wait::quiet(20);
+      ring.write_register(8'h40, 32'h1);
+      pixels = txd_bench::quad_grid(1 + random_below(2), random_range(0, 250), random_range(0, 250), 1);
+      send_quad(pixels, 0);
+      for (int waited = 0; waited < 400 && !ready; waited++) begin
+        @(clk_edge);
+        foreach (l1.queue[i]) begin
+          if (legal_beats.exists(l1.queue[i].request) && legal_beats[l1.queue[i].request] > 1 && l1.credits > 0
+              && l1.group_partial == partial) begin
+            ready = 1;
+          end
+        end
+      end
+    end
+    if (!ready) begin
+      fail($sformatf("bench: no group read owed by the L1 with credits held (partial %0d)", partial));
+    end
+
+    fork
+      core_reset_pulse(random_range(16, 40));
+      begin
+        @(posedge clk);
+        source_queue.delete();
+        source_tags.delete();
+      end
+    join
+    if (l1.credits_at_reset == 0 || l1.group_beats_at_reset == 0 || l1.partial_at_reset != partial) begin
+      fail($sformatf("bench: at rst_n the L1 held %0d credits and owed %0d group beats, partly returned %0d",
+                     l1.credits_at_reset, l1.group_beats_at_reset, l1.partial_at_reset));
+    end
+
+    // exactly four credits, with nothing requested since the reset
+    repeat (64) @(posedge clk);
+    if (l1.credit_pulses != 4 || l1.credits != 4 || group_requests + header_requests != 0) begin
+      fail($sformatf("core reset with beats owed: %0d credit pulses, %0d held, %0d requests after the reset",
+                     l1.credit_pulses, l1.credits, group_requests + header_requests));
+    end
+    $display("core reset with %0d credits held and %0d group beats owed (partly returned %0d): %0d credits after it",
+             l1.credits_at_reset, l1.group_beats_at_reset, l1.partial_at_reset, l1.credit_pulses);
+
+    set_surface(1, 1, 512, 512);
+    set_surface(2, 2, 256, 256);
+    for (int c = 0; c < 4; c++) begin
+      ring.read_register(8'(8'h48 + c), value);
+    end
+    send_quad(pixels, 0);
+    for (int q = 0; q < 100; q++) begin
+      send_quad(txd_bench::quad_any(regions), 0);
+    end
+    txd_wait::drained(200000);
+    l1.latency_low = 5;
+    l1.latency_high = 30;
   endtask
 
   task automatic run_ring_reset();

@@ -40,6 +40,10 @@ module txd_tb_l1 (
   int     high_samples;
   longint last_due;
   bit     seeded;
+  bit     group_partial;         // some beats of a group returned, the rest owed
+  int     credits_at_reset;      // credits held, beats of group reads owed and a group half returned, at the last
+  int     group_beats_at_reset;  // sample of rst_n low after a high one
+  bit     partial_at_reset;
 
   initial begin
     ready_percent = 100;
@@ -57,6 +61,10 @@ module txd_tb_l1 (
     high_samples = 0;
     last_due = 0;
     seeded = 0;
+    group_partial = 0;
+    credits_at_reset = 0;
+    group_beats_at_reset = 0;
+    partial_at_reset = 0;
     l1_req_ready = 1'b0;
     l1_ret_valid = 1'b0;
     l1_ret_data = '0;
@@ -75,7 +83,18 @@ module txd_tb_l1 (
       seeded = 1;
     end
     if (!rst_n) begin
+      if (high_samples > 0) begin
+        credits_at_reset = credits;
+        group_beats_at_reset = 0;
+        foreach (queue[i]) begin
+          if (legal_beats.exists(queue[i].request) && legal_beats[queue[i].request] > 1) begin
+            group_beats_at_reset++;
+          end
+        end
+        partial_at_reset = group_partial;
+      end
       // the L1 drops its requests and credits with rst_n
+      group_partial = 0;
       queue.delete();
       credits = 0;
       request_held = 0;
@@ -171,6 +190,7 @@ module txd_tb_l1 (
         if (beat.last && legal_beats.exists(beat.request) && legal_beats[beat.request] > 1) begin
           fill_last_beat_cycle[beat.request] = cycle + 1;
         end
+        group_partial = !beat.last && legal_beats.exists(beat.request) && legal_beats[beat.request] > 1;
       end else begin
         l1_ret_valid <= 1'b0;
         l1_ret_data <= random_beat();
