@@ -193,6 +193,7 @@ module txd_tb;
     rst_n <= 1'b0;
     core_reset_fall = $realtime;
     core_reset_low = 1;
+    ring.core_entry_due = 1;
     fall_cycle = cycle;
     core_reset_model();
     repeat (low_cycles) @(posedge clk);
@@ -211,6 +212,7 @@ module txd_tb;
     ring_rst_n <= 1'b0;
     ring_reset_fall_edge = ring.edges;
     ring_reset_low = 1;
+    ring.ring_entry_due = 1;
     repeat (low_edges) @(posedge ring_clk);
     ring_rst_n <= 1'b1;
     ring_reset_rise_edge = ring.edges;
@@ -1072,8 +1074,95 @@ module txd_tb;
     for (int a = 40; a < 48; a++) begin
       ring.read_register(8'(a), value);
     end
+    short_resets(regions);
     check_counters();
     probe(regions[1]);
+  endtask
+
+  // rst_n alone and then ring_rst_n alone, each low for exactly four ring_clk cycles (16 ns), the shortest width
+  // allowed, while a descriptor write waits for a fill, after an odd and after an even number of accesses. The
+  // last writes before it (a descriptor and a counter clear) and the waiting write must not be performed again: after
+  // rst_n every descriptor reads 0, after ring_rst_n the waiting write is dropped, and QUAD_COUNT is judged against
+  // the quads returned since its clear. A write is sent one frame a cycle from inside each reset until one is taken.
+  task automatic short_resets(region_t regions [$]);
+    logic [47:0] reply;
+    logic [31:0] value;
+    logic [31:0] held;
+    logic [1:0] status;
+    longint answer_edge;
+    bit core;
+    int odd;
+    int accesses;
+    string name;
+
+    for (int r = 0; r < 4; r++) begin
+      core = r < 2;
+      odd = r % 2;
+      txd_wait::quiet(20);
+      ring.write_register(8'h40, 32'h1);
+      ring.write_register(8'h30, $urandom | 32'h1);
+      ring.write_register(8'h48, $urandom);
+      ring.read_register(8'h30, value);
+      if (ring.accesses_since_reset % 2 != odd) begin
+        ring.read_register(8'h48, value);
+      end
+      for (int q = 0; q < 20; q++) begin
+        send_quad(txd_bench::quad_clean(regions[0]), 0);
+      end
+      txd_wait::quiet(20);
+      accesses = ring.accesses_since_reset;
+
+      // the waiting write, behind a fill that the L1 holds back; nothing of that part of surface 10 is resident
+      l1.pause_percent = 100;
+      send_quad(txd_bench::quad_grid(10, random_range(300, 480), random_range(300, 480), 1), 0);
+      txd_wait::fill_open(2000);
+      held = registers[8'h31] ^ 32'h00FF_00FF;
+      ring.exchange(2'd1, 8'h31, held, 4'd0, reply);
+      repeat (4) @(posedge ring_clk);
+      ring.exchange(2'd2, 8'h00, $urandom, 4'd0, reply);
+      if (reply[41:40] != 2'd1) begin
+        fail("bench: the write meant to wait for the fill was not open");
+      end
+      if (accesses % 2 != odd) begin
+        fail($sformatf("bench: %0d accesses before the waiting write, wanted an %s number", accesses,
+                       odd ? "odd" : "even"));
+      end
+
+      write_stays_waiting = !core;
+      fork
+        if (core) begin
+          core_reset_pulse(int'(4.0 * ring_period / clk_period));
+        end else begin
+          ring_reset_pulse(4);
+        end
+        begin
+          if (core) begin
+            @(posedge clk);
+            source_queue.delete();
+            source_tags.delete();
+          end
+        end
+        begin
+          @(posedge ring_clk);
+          ring.first_taken(2'd1, 8'h32, 32'h0000_3A05 | ($urandom & 32'h0000_C000), answer_edge);
+        end
+      join
+      write_stays_waiting = 0;
+      l1.pause_percent = 0;
+      ring.poll_to_end(status, value);
+      name = core ? "rst_n" : "ring_rst_n";
+      $display("%s low for 16 ns after %0d accesses, with a write waiting: first frame taken %0d ring cycles after the rise",
+               name, accesses, answer_edge - (core ? core_reset_rise_edge : ring_reset_rise_edge) - 1);
+      txd_wait::quiet(20);
+      for (int a = 8'h30; a < 8'h33; a++) begin
+        ring.read_register(8'(a), value);
+      end
+      ring.read_register(8'h48, value);
+      if (core) begin
+        set_surface(10, 1, 512, 512);
+        set_surface(11, 2, 256, 256);
+      end
+    end
   endtask
 
   task automatic run_registers();

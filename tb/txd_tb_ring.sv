@@ -58,8 +58,9 @@ module txd_tb_ring (
   realtime     open_time;      // ring edge of the taken answer
   bit          open_unsure;
   longint      lower_at_taken [4];
-  bit          ring_entry_done;
-  bit          core_entry_done;
+  bit          ring_entry_due;    // a reset has fallen whose effect on the node model is still to be applied
+  bit          core_entry_due;
+  int          accesses_since_reset;
 
   // FIGURES
 
@@ -106,8 +107,9 @@ module txd_tb_ring (
     open_cycle = 0;
     open_time = 0;
     open_unsure = 0;
-    ring_entry_done = 0;
-    core_entry_done = 0;
+    ring_entry_due = 1;
+    core_entry_due = 1;
+    accesses_since_reset = 0;
     for (int s = 0; s < 4; s++) begin
       answers_by_status[s] = 0;
       lower_at_taken[s] = 0;
@@ -304,6 +306,7 @@ module txd_tb_ring (
 
   function automatic void open_access(logic [1:0] kind, logic [7:0] address, logic [31:0] data);
     state = OPEN;
+    accesses_since_reset++;
     open_kind = kind;
     open_register = address;
     open_value = data;
@@ -509,12 +512,12 @@ module txd_tb_ring (
                                   && now <= core_reset_rise + 5 * ring_period + 6 * clk_period;
     strict = ring_strict || core_strict;
     maybe = !strict && (ring_maybe || core_maybe);
-    ring_entry = ring_strict && ring_reset_low && !ring_entry_done;
-    core_entry = core_strict && core_reset_low && !core_entry_done;
-    if (ring_entry) ring_entry_done = 1;
-    if (core_entry) core_entry_done = 1;
-    if (!ring_reset_low) ring_entry_done = 0;
-    if (!core_reset_low) core_entry_done = 0;
+    // A reset of the shortest width may end before its strict window opens; it is applied at the first edge
+    // after the pin rises, while the node's synchronizer still holds it.
+    ring_entry = ring_entry_due && (ring_reset_low ? ring_strict : 1'b1);
+    core_entry = core_entry_due && (core_reset_low ? core_strict : 1'b1);
+    if (ring_entry) ring_entry_due = 0;
+    if (core_entry) core_entry_due = 0;
   endfunction
 
   // MONITOR AND DRIVER
@@ -535,6 +538,9 @@ module txd_tb_ring (
 
     // CHECK THE FRAME CAPTURED AT THE EDGE BEFORE
     if (edges >= 3) begin
+      if (captured_ring_entry || captured_core_entry) begin
+        accesses_since_reset = 0;
+      end
       if (captured_ring_entry) begin
         if (state == OPEN && open_kind == WRITE && write_stays_waiting) begin
           dropped_write();
