@@ -903,7 +903,9 @@ module txd_tb;
     logic [31:0] value;
     bit ready;
     int tries;
+    int errors_before;
 
+    errors_before = errors;
     l1.latency_low = partial ? 4 : 40;
     l1.latency_high = partial ? 30 : 60;
     force_ready = 1;
@@ -959,6 +961,7 @@ module txd_tb;
       send_quad(txd_bench::quad_any(regions), 0);
     end
     txd_wait::drained(200000);
+    $display("core reset with beats owed (partly returned %0d): %0d mismatches", partial, errors - errors_before);
     l1.latency_low = 5;
     l1.latency_high = 30;
   endtask
@@ -1094,10 +1097,12 @@ module txd_tb;
     int odd;
     int accesses;
     string name;
+    int errors_before;
 
     for (int r = 0; r < 4; r++) begin
       core = r < 2;
       odd = r % 2;
+      errors_before = errors;
       txd_wait::quiet(20);
       ring.write_register(8'h40, 32'h1);
       ring.write_register(8'h30, $urandom | 32'h1);
@@ -1158,6 +1163,7 @@ module txd_tb;
         ring.read_register(8'(a), value);
       end
       ring.read_register(8'h48, value);
+      $display("%s low for 16 ns: %0d mismatches", name, errors - errors_before);
       if (core) begin
         set_surface(10, 1, 512, 512);
         set_surface(11, 2, 256, 256);
@@ -1275,8 +1281,10 @@ module txd_tb;
     logic [191:0] pixels;
     logic [1:0] status;
     string text;
+    int errors_before;
 
     force_ready = 1;
+    errors_before = errors;
     layout[0] = txd_bench::new_layout(4096, 64, 0, 0);
     layout[1] = txd_bench::add_layout(layouts[layout[0]].base + (38'd1 << 31), layouts[layout[0]].pitch_code, 4,
                                       38'(4 * layouts[layout[0]].lines_per_row) + 38'(random_range(16, 4096)), 0, 0);
@@ -1335,8 +1343,8 @@ module txd_tb;
     foreach (histogram[k]) begin
       text = {text, $sformatf(" %0d:%0d", k, histogram[k])};
     end
-    $display("descriptor writes with a quad in flight: %0d quads, %0d accepted 2 to 8 cycles after the write reached the node; accept offsets%s",
-             2 * trials, in_window, text);
+    $display("descriptor writes with a quad in flight: %0d quads, %0d accepted 2 to 8 cycles after the write reached the node, %0d mismatches; accept offsets%s",
+             2 * trials, in_window, errors - errors_before, text);
     if (in_window < 8) begin
       fail($sformatf("bench: only %0d quads were in the front end while a descriptor write waited", in_window));
     end
@@ -1444,12 +1452,14 @@ module txd_tb;
   // groups at the new offsets, so neither the old header nor the old texels may be used.
   task automatic invalidate_rate_change(int layout, int tile_x);
     int tile_y;
+    int errors_before;
     int unsigned requests_before;
     longint done_cycle;
     logic [37:0] address;
     descriptor_set_t set;
 
     txd_wait::quiet(20);
+    errors_before = errors;
     tile_y = random_range(0, 15);
     send_quad(txd_bench::quad_grid(5, 16 * tile_x + 2, 16 * tile_y + 2, 1), 55);
     txd_wait::quiet(20);
@@ -1480,6 +1490,8 @@ module txd_tb;
                        tile_x, tile_y, address));
       end
     end
+    $display("rate change of tile (%0d, %0d) of surface 5 and INVALIDATE: %0d mismatches", tile_x, tile_y,
+             errors - errors_before);
   endtask
 
   // Surface 4 is pointed at another image without INVALIDATE, then its size register is written with the value it
@@ -1488,12 +1500,15 @@ module txd_tb;
     logic [31:0] counts_before [2];
     logic [31:0] counts_after [2];
     int unsigned requests_before;
+    int unsigned fetched;
+    int errors_before;
 
     // after an invalidate the 25 groups take 25 slots in turn, and the 18 refills of surface 4 the next ones
     txd_wait::quiet(20);
     ring.write_register(8'h40, 32'h1);
     make_resident('{still, moved});
     for (int step = 0; step < 2; step++) begin
+      errors_before = errors;
       if (step == 0) begin
         ring.write_register(8'h11, layouts[layout].base[31:0]);
         ring.write_register(8'h12, {16'h0, layouts[layout].pitch_code, 2'b0, layouts[layout].base[37:32]});
@@ -1505,6 +1520,7 @@ module txd_tb;
         send_quad(txd_bench::quad_clean(moved), 56);
       end
       txd_wait::quiet(20);
+      fetched = group_requests - requests_before;
       if (group_requests == requests_before) begin
         fail($sformatf("descriptor write %0d of surface 4: its quads fetched no group afterwards", step));
       end
@@ -1519,14 +1535,15 @@ module txd_tb;
       txd_wait::quiet(20);
       ring.read_register(8'h49, counts_after[0]);
       ring.read_register(8'h4A, counts_after[1]);
-      if (group_requests + header_requests != requests_before || counts_after[0] != counts_before[0] || counts_after[1] != counts_before[1]) begin
-        fail($sformatf("descriptor write %0d of surface 4: surface 3 fetched %0d lines and groups, FILL_COUNT %0d to %0d, HEADER_MISS_COUNT %0d to %0d",
-                       step, group_requests + header_requests - requests_before, counts_before[0], counts_after[0], counts_before[1],
-                       counts_after[1]));
+      if (group_requests + header_requests != requests_before || counts_after[0] != counts_before[0]
+          || counts_after[1] != counts_before[1]) begin
+        fail($sformatf("descriptor write %0d of surface 4: surface 3 fetched %0d lines and groups", step,
+                       group_requests + header_requests - requests_before));
       end
+      $display("descriptor write %0d of surface 4: %0d of its groups fetched, then over quads of surface 3 FILL_COUNT %0d to %0d and HEADER_MISS_COUNT %0d to %0d, %0d mismatches",
+               step, fetched, counts_before[0], counts_after[0], counts_before[1], counts_after[1],
+               errors - errors_before);
     end
-    $display("descriptor writes of surface 4: its groups fetched again, surface 3 resident (FILL_COUNT %0d, HEADER_MISS_COUNT %0d)",
-             counts_after[0], counts_after[1]);
   endtask
 
   // The quad reads four groups of four tiles on four header lines. The invalidate is taken after its first L1
@@ -1730,6 +1747,7 @@ module txd_tb;
     int along;
     int across;
     int unsigned requests_before;
+    int errors_before;
 
     force_ready = 1;
     for (int s = 1; s <= 4; s++) begin
@@ -1753,6 +1771,7 @@ module txd_tb;
       counted[k] = 0;
       sent[k] = 0;
     end
+    errors_before = errors;
     for (int q = 0; q < 24; q++) begin
       kind = q % 4;
       if (q == 0) begin
@@ -1789,20 +1808,21 @@ module txd_tb;
       $display("%s alone: %0d quads of one bank cycle, %0d counted in the hit latency, at most %0d cycles", names[k],
                sent[k], counted[k], most[k]);
     end
+    $display("quads of one bank cycle alone: %0d mismatches", errors - errors_before);
 
     // A STREAM OF THEM
     txd_wait::quiet(20);
     requests_before = group_requests + header_requests;
     for (int q = 0; q < 240; q++) begin
-      send_quad(quad_one_cycle(q % 3, regions), 63);
+      send_quad(quad_one_cycle(q % 3, regions), 64);
     end
     txd_wait::drained(10000);
     if (group_requests + header_requests != requests_before) begin
       fail($sformatf("quads apart: %0d L1 requests while every group was resident",
                      group_requests + header_requests - requests_before));
     end
-    check_accepts(63, "quads apart in a stream");
-    check_spacing(63, "quads apart in a stream");
+    check_accepts(64, "quads apart in a stream");
+    check_spacing(64, "quads apart in a stream");
 
     // Only pixel far reaches a third group row or column, through its second texel, and only pixel near sits one
     // group lower, so the windows differ; each quad still leaves after its own bank cycles.
@@ -1846,8 +1866,8 @@ module txd_tb;
         count[quads.history[i].bank_cycles]++;
       end
     end
-    $display("mixed stream: %0d of one bank cycle, %0d of two, %0d of three, %0d of four, all bit-exact", count[1],
-             count[2], count[3], count[4]);
+    $display("mixed stream: %0d of one bank cycle, %0d of two, %0d of three, %0d of four", count[1], count[2],
+             count[3], count[4]);
     check_counters();
   endtask
 
