@@ -193,6 +193,7 @@ module txd_tb;
     rst_n <= 1'b0;
     core_reset_fall = $realtime;
     core_reset_low = 1;
+    ring.core_entry_due = 1;
     fall_cycle = cycle;
     core_reset_model();
     repeat (low_cycles) @(posedge clk);
@@ -211,6 +212,7 @@ module txd_tb;
     ring_rst_n <= 1'b0;
     ring_reset_fall_edge = ring.edges;
     ring_reset_low = 1;
+    ring.ring_entry_due = 1;
     repeat (low_edges) @(posedge ring_clk);
     ring_rst_n <= 1'b1;
     ring_reset_rise_edge = ring.edges;
@@ -368,7 +370,7 @@ module txd_tb;
     for (int q = 0; q < measured; q++) begin
       pixels = txd_bench::quad_shaded(regions[random_below(2)]);
       schedule = txd_ref::schedule_of(txd_bench::committed_descriptors(), pixels);
-      bank_cycles += longint'(schedule.total_cycles);
+      bank_cycles += longint'(schedule.bank_cycles);
       send_quad(pixels, 2);
     end
     txd_wait::drained(100000);
@@ -509,8 +511,8 @@ module txd_tb;
       pixels = {pixel(6, 8 * gx + 4, 8 * gy + 4, $urandom, $urandom), pixel(6, 8 * gx, 8 * gy + 4, $urandom, $urandom),
                 pixel(6, 8 * gx + 4, 8 * gy, $urandom, $urandom), pixel(6, 8 * gx, 8 * gy, $urandom, $urandom)};
       schedule = txd_ref::schedule_of(txd_bench::committed_descriptors(), pixels);
-      if (schedule.passes != 1 || schedule.total_cycles != 4) begin
-        fail("bench: the four-word footprint is not one pass of four bank cycles");
+      if (schedule.bank_cycles != 4) begin
+        fail("bench: the four-word footprint does not take four bank cycles");
       end
       send_quad(pixels, 30);
     end
@@ -543,12 +545,10 @@ module txd_tb;
                   pixel(6, x + random_below(8), y + random_below(8), $urandom, $urandom),
                   pixel(6, x + random_below(8), y + random_below(8), $urandom, $urandom)};
         schedule = txd_ref::schedule_of(txd_bench::committed_descriptors(), pixels);
-        if (schedule.passes == 1 && schedule.total_cycles >= 2) break;
+        if (schedule.bank_cycles >= 2) break;
       end
-      if (schedule.passes == 1) begin
-        by_cycles[schedule.total_cycles]++;
-        send_quad(pixels, 32);
-      end
+      by_cycles[schedule.bank_cycles]++;
+      send_quad(pixels, 32);
     end
     txd_wait::drained(10000);
     check_spacing(32, "random bank conflicts");
@@ -557,7 +557,7 @@ module txd_tb;
     check_counters();
   endtask
 
-  // a random walk over large surfaces, with jumps, so that most passes miss one to four groups
+  // a random walk over large surfaces, with jumps, so that most quads miss one to four groups
   task automatic run_misses();
     int surface;
     int x [3];
@@ -677,7 +677,7 @@ module txd_tb;
       txd_wait::drained(20000);
     end
 
-    // passes at group corners over 100 groups, so that most hit some groups and miss others
+    // quads at group corners over 100 groups, so that most hit some groups and miss others
     for (int q = 0; q < 300; q++) begin
       for (int p = 0; p < 4; p++) begin
         pixels[48 * p +: 48] = pixel(9, 8 * random_range(21, 30) + 7 - random_below(2), 8 * random_range(21, 30) + 7
@@ -852,6 +852,9 @@ module txd_tb;
       txd_wait::drained(200000);
     end
 
+    core_reset_beats_owed(regions, 0);
+    core_reset_beats_owed(regions, 1);
+
     // in the test modes each reset pin acts past its synchronizers, so the node refuses at once
     test_mode = 1'b1;
     fork
@@ -890,6 +893,77 @@ module txd_tb;
     set_surface(2, 2, 256, 256);
     check_counters();
     probe(regions[1]);
+  endtask
+
+  // rst_n while the L1 holds unused credits and owes beats of a group read, none of them returned yet (partial = 0)
+  // or some (partial = 1). The L1 drops its requests and credits with rst_n, so the block must grant exactly four
+  // credits afterwards, and the quad that was dropped must come out bit-exact when it is sent again.
+  task automatic core_reset_beats_owed(region_t regions [$], bit partial);
+    logic [191:0] pixels;
+    logic [31:0] value;
+    bit ready;
+    int tries;
+    int errors_before;
+
+    errors_before = errors;
+    l1.latency_low = partial ? 4 : 40;
+    l1.latency_high = partial ? 30 : 60;
+    force_ready = 1;
+    ready = 0;
+    for (tries = 0; tries < 20 && !ready; tries++) begin
+      txd_wait::quiet(20);
+      ring.write_register(8'h40, 32'h1);
+      pixels = txd_bench::quad_grid(1 + random_below(2), random_range(0, 250), random_range(0, 250), 1);
+      send_quad(pixels, 0);
+      for (int waited = 0; waited < 400 && !ready; waited++) begin
+        @(clk_edge);
+        foreach (l1.queue[i]) begin
+          if (legal_beats.exists(l1.queue[i].request) && legal_beats[l1.queue[i].request] > 1 && l1.credits > 0
+              && l1.group_partial == partial) begin
+            ready = 1;
+          end
+        end
+      end
+    end
+    if (!ready) begin
+      fail($sformatf("bench: no group read owed by the L1 with credits held (partial %0d)", partial));
+    end
+
+    fork
+      core_reset_pulse(random_range(16, 40));
+      begin
+        @(posedge clk);
+        source_queue.delete();
+        source_tags.delete();
+      end
+    join
+    if (l1.credits_at_reset == 0 || l1.group_beats_at_reset == 0 || l1.partial_at_reset != partial) begin
+      fail($sformatf("bench: at rst_n the L1 held %0d credits and owed %0d group beats, partly returned %0d",
+                     l1.credits_at_reset, l1.group_beats_at_reset, l1.partial_at_reset));
+    end
+
+    // exactly four credits, with nothing requested since the reset
+    repeat (64) @(posedge clk);
+    if (l1.credit_pulses != 4 || l1.credits != 4 || group_requests + header_requests != 0) begin
+      fail($sformatf("core reset with beats owed: %0d credit pulses, %0d held, %0d requests after the reset",
+                     l1.credit_pulses, l1.credits, group_requests + header_requests));
+    end
+    $display("core reset with %0d credits held and %0d group beats owed (partly returned %0d): %0d credits after it",
+             l1.credits_at_reset, l1.group_beats_at_reset, l1.partial_at_reset, l1.credit_pulses);
+
+    set_surface(1, 1, 512, 512);
+    set_surface(2, 2, 256, 256);
+    for (int c = 0; c < 4; c++) begin
+      ring.read_register(8'(8'h48 + c), value);
+    end
+    send_quad(pixels, 0);
+    for (int q = 0; q < 100; q++) begin
+      send_quad(txd_bench::quad_any(regions), 0);
+    end
+    txd_wait::drained(200000);
+    $display("core reset with beats owed (partly returned %0d): %0d mismatches", partial, errors - errors_before);
+    l1.latency_low = 5;
+    l1.latency_high = 30;
   endtask
 
   task automatic run_ring_reset();
@@ -1003,8 +1077,98 @@ module txd_tb;
     for (int a = 40; a < 48; a++) begin
       ring.read_register(8'(a), value);
     end
+    short_resets(regions);
     check_counters();
     probe(regions[1]);
+  endtask
+
+  // rst_n alone and then ring_rst_n alone, each low for exactly four ring_clk cycles (16 ns), the shortest width
+  // allowed, while a descriptor write waits for a fill, after an odd and after an even number of accesses. The
+  // last writes before it (a descriptor and a counter clear) and the waiting write must not be performed again: after
+  // rst_n every descriptor reads 0, after ring_rst_n the waiting write is dropped, and QUAD_COUNT is judged against
+  // the quads returned since its clear. A write is sent one frame a cycle from inside each reset until one is taken.
+  task automatic short_resets(region_t regions [$]);
+    logic [47:0] reply;
+    logic [31:0] value;
+    logic [31:0] held;
+    logic [1:0] status;
+    longint answer_edge;
+    bit core;
+    int odd;
+    int accesses;
+    string name;
+    int errors_before;
+
+    for (int r = 0; r < 4; r++) begin
+      core = r < 2;
+      odd = r % 2;
+      errors_before = errors;
+      txd_wait::quiet(20);
+      ring.write_register(8'h40, 32'h1);
+      ring.write_register(8'h30, $urandom | 32'h1);
+      ring.write_register(8'h48, $urandom);
+      ring.read_register(8'h30, value);
+      if (ring.accesses_since_reset % 2 != odd) begin
+        ring.read_register(8'h48, value);
+      end
+      for (int q = 0; q < 20; q++) begin
+        send_quad(txd_bench::quad_clean(regions[0]), 0);
+      end
+      txd_wait::quiet(20);
+      accesses = ring.accesses_since_reset;
+
+      // the waiting write, behind a fill that the L1 holds back; nothing of that part of surface 10 is resident
+      l1.pause_percent = 100;
+      send_quad(txd_bench::quad_grid(10, random_range(300, 480), random_range(300, 480), 1), 0);
+      txd_wait::fill_open(2000);
+      held = registers[8'h31] ^ 32'h00FF_00FF;
+      ring.exchange(2'd1, 8'h31, held, 4'd0, reply);
+      repeat (4) @(posedge ring_clk);
+      ring.exchange(2'd2, 8'h00, $urandom, 4'd0, reply);
+      if (reply[41:40] != 2'd1) begin
+        fail("bench: the write meant to wait for the fill was not open");
+      end
+      if (accesses % 2 != odd) begin
+        fail($sformatf("bench: %0d accesses before the waiting write, wanted an %s number", accesses,
+                       odd ? "odd" : "even"));
+      end
+
+      write_stays_waiting = !core;
+      fork
+        if (core) begin
+          core_reset_pulse(int'(4.0 * ring_period / clk_period));
+        end else begin
+          ring_reset_pulse(4);
+        end
+        begin
+          if (core) begin
+            @(posedge clk);
+            source_queue.delete();
+            source_tags.delete();
+          end
+        end
+        begin
+          @(posedge ring_clk);
+          ring.first_taken(2'd1, 8'h32, 32'h0000_3A05 | ($urandom & 32'h0000_C000), answer_edge);
+        end
+      join
+      write_stays_waiting = 0;
+      l1.pause_percent = 0;
+      ring.poll_to_end(status, value);
+      name = core ? "rst_n" : "ring_rst_n";
+      $display("%s low for 16 ns after %0d accesses, with a write waiting: first frame taken %0d ring cycles after the rise",
+               name, accesses, answer_edge - (core ? core_reset_rise_edge : ring_reset_rise_edge) - 1);
+      txd_wait::quiet(20);
+      for (int a = 8'h30; a < 8'h33; a++) begin
+        ring.read_register(8'(a), value);
+      end
+      ring.read_register(8'h48, value);
+      $display("%s low for 16 ns: %0d mismatches", name, errors - errors_before);
+      if (core) begin
+        set_surface(10, 1, 512, 512);
+        set_surface(11, 2, 256, 256);
+      end
+    end
   endtask
 
   task automatic run_registers();
@@ -1088,6 +1252,7 @@ module txd_tb;
     ring.background_percent = 0;
     quads.gap_percent = 0;
     txd_wait::drained(200000);
+    descriptor_write_in_flight();
     check_counters();
     for (int c = 0; c < 4; c++) begin
       ring.write_register(8'(8'h48 + c), 0);
@@ -1096,12 +1261,102 @@ module txd_tb;
     probe(regions[1]);
   endtask
 
+  // Surface 2 is 4096 x 64 at base A. A write of its size to 256 x 64 is taken while a quad at u = 3000 is sent,
+  // and later a write of its base to B while a quad reads one resident group and one missing one. The quad is sent
+  // from a few cycles before the taken answer to a few after, so some are in F or T while the write waits. Each
+  // result must equal the model under the state before the write or after it; a mix of the two fails.
+  task automatic descriptor_write_in_flight();
+    int layout [2];
+    int trials;
+    int in_window;
+    int offset;
+    int step;
+    int delay;
+    int histogram [int];
+    longint open_cycle [$];
+    logic [47:0] reply;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [7:0] address;
+    logic [191:0] pixels;
+    logic [1:0] status;
+    string text;
+    int errors_before;
+
+    force_ready = 1;
+    errors_before = errors;
+    layout[0] = txd_bench::new_layout(4096, 64, 0, 0);
+    layout[1] = txd_bench::add_layout(layouts[layout[0]].base + (38'd1 << 31), layouts[layout[0]].pitch_code, 4,
+                                      38'(4 * layouts[layout[0]].lines_per_row) + 38'(random_range(16, 4096)), 0, 0);
+    trials = 24;
+    for (int t = 0; t < trials; t++) begin
+      set_surface(2, layout[0], 4096, 64);
+      // each trial starts with nothing of surface 2 resident
+      ring.write_register(8'h40, 32'h1);
+      txd_wait::quiet(20);
+      for (step = 0; step < 2; step++) begin
+        if (step == 0) begin
+          address = 8'h08;
+          data = {2'b0, 14'd63, 2'b0, 14'd255};
+          pixels = txd_bench::quad_grid(2, 3000 + random_below(8), 8 * random_range(0, 7) + 2, 1);
+        end else begin
+          // group (31, 0) resident under base A, group (31, 1) missing
+          send_quad(txd_bench::quad_grid(2, 250, 2, 1), 81);
+          txd_wait::quiet(20);
+          address = 8'h09;
+          data = layouts[layout[1]].base[31:0];
+          pixels = {pixel(2, 253, 8, $urandom, $urandom), pixel(2, 252, 8, $urandom, $urandom),
+                    pixel(2, 253, 7, $urandom, $urandom), pixel(2, 252, 7, $urandom, $urandom)};
+        end
+        delay = random_range(4, 22);
+        fork
+          begin
+            ring.exchange(2'd1, address, data, 4'd0, reply);
+            if (reply[41:40] != 2'd0) begin
+              fail($sformatf("bench: the descriptor write of trial %0d was answered %0d, not taken", t, reply[41:40]));
+            end
+            open_cycle.push_back(ring.open_cycle);
+          end
+          begin
+            repeat (delay) @(posedge clk);
+            send_quad(pixels, 80);
+          end
+        join
+        ring.poll_to_end(status, value);
+        txd_wait::quiet(20);
+      end
+    end
+
+    in_window = 0;
+    foreach (quads.history[i]) begin
+      if (quads.history[i].tag == 80 && open_cycle.size() > 0) begin
+        offset = int'(quads.history[i].accept_cycle - open_cycle.pop_front());
+        histogram[offset] = histogram.exists(offset) ? histogram[offset] + 1 : 1;
+        // the taken answer leaves about four cycles after the frame reached the node, and the core sees the
+        // request two or three cycles later
+        if (offset >= 2 && offset <= 8) begin
+          in_window++;
+        end
+      end
+    end
+    text = "";
+    foreach (histogram[k]) begin
+      text = {text, $sformatf(" %0d:%0d", k, histogram[k])};
+    end
+    $display("descriptor writes with a quad in flight: %0d quads, %0d accepted 2 to 8 cycles after the write reached the node, %0d mismatches; accept offsets%s",
+             2 * trials, in_window, errors - errors_before, text);
+    if (in_window < 8) begin
+      fail($sformatf("bench: only %0d quads were in the front end while a descriptor write waited", in_window));
+    end
+  endtask
+
   task automatic run_invalidate();
     region_t regions [$];
     region_t still;
     region_t moved;
     int still_layout;
     int moved_layout [2];
+    int rate_layout;
     int unsigned requests_before;
 
     l1.latency_low = 10;
@@ -1173,14 +1428,122 @@ module txd_tb;
       txd_wait::drained(200000);
     end
 
-    // an invalidate taken while one pass fetches its groups one after another
+    // an invalidate taken while one quad fetches its groups one after another
     for (int round = 0; round < 4; round++) begin
       invalidate_in_pass(1, 64 * random_range(0, 6) + 62, 16 * random_range(0, 30) + 14);
+    end
+
+    rate_layout = txd_bench::new_layout(256, 256, 1, 0);
+    set_surface(5, rate_layout, 256, 256);
+    for (int round = 0; round < 3; round++) begin
+      invalidate_rate_change(rate_layout, 4 * round + random_range(0, 3));
+    end
+    for (int round = 0; round < 2; round++) begin
+      descriptor_moves(still, moved, moved_layout[round % 2]);
     end
     check_counters();
     l1.latency_low = 2;
     l1.latency_high = 8;
     probe(still);
+  endtask
+
+  // A tile of surface 5 has its header line and group 0 resident, and its line is then rewritten with every tile at
+  // three bits a component, at new offsets. After INVALIDATE, quads on group 0 and on group 1 must read three-beat
+  // groups at the new offsets, so neither the old header nor the old texels may be used.
+  task automatic invalidate_rate_change(int layout, int tile_x);
+    int tile_y;
+    int errors_before;
+    int unsigned requests_before;
+    longint done_cycle;
+    logic [37:0] address;
+    descriptor_set_t set;
+
+    txd_wait::quiet(20);
+    errors_before = errors;
+    tile_y = random_range(0, 15);
+    send_quad(txd_bench::quad_grid(5, 16 * tile_x + 2, 16 * tile_y + 2, 1), 55);
+    txd_wait::quiet(20);
+    requests_before = group_requests + header_requests;
+    send_quad(txd_bench::quad_grid(5, 16 * tile_x + 3, 16 * tile_y + 3, 1), 55);
+    txd_wait::quiet(20);
+    set = txd_bench::committed_descriptors();
+    if (group_requests + header_requests != requests_before
+        || txd_ref::tile_header(set[5], tile_x, tile_y) & 64'h1) begin
+      fail("bench: the tile of the rate change was not resident at two bits a component");
+    end
+
+    layouts[layout].rate_choice = 2;
+    txd_bench::make_line(layout, tile_x, tile_y);
+    layouts[layout].rate_choice = 1;
+    ring.write_register(8'h40, 32'h1);
+    done_cycle = cycle;
+    send_quad(txd_bench::quad_grid(5, 16 * tile_x + 2, 16 * tile_y + 2, 1), 55);
+    send_quad(txd_bench::quad_grid(5, 16 * tile_x + 10, 16 * tile_y + 2, 1), 55);
+    txd_wait::quiet(20);
+    for (int g = 0; g < 2; g++) begin
+      address = txd_ref::group_address_xy(set[5], 2 * tile_x + g, 2 * tile_y);
+      if (!(txd_ref::tile_header(set[5], tile_x, tile_y) & 64'h1) || legal_beats[address] != 3) begin
+        fail("bench: the rewritten tile is not at three bits a component");
+      end
+      if (!request_cycle.exists(address) || request_cycle[address] <= done_cycle) begin
+        fail($sformatf("rate change: group %0d of tile (%0d, %0d) not fetched as three beats at %h after INVALIDATE", g,
+                       tile_x, tile_y, address));
+      end
+    end
+    $display("rate change of tile (%0d, %0d) of surface 5 and INVALIDATE: %0d mismatches", tile_x, tile_y,
+             errors - errors_before);
+  endtask
+
+  // Surface 4 is pointed at another image without INVALIDATE, then its size register is written with the value it
+  // holds. Each write must drop the groups and header lines of surface 4 and of no other surface.
+  task automatic descriptor_moves(region_t still, region_t moved, int layout);
+    logic [31:0] counts_before [2];
+    logic [31:0] counts_after [2];
+    int unsigned requests_before;
+    int unsigned fetched;
+    int errors_before;
+
+    // after an invalidate the 25 groups take 25 slots in turn, and the 18 refills of surface 4 the next ones
+    txd_wait::quiet(20);
+    ring.write_register(8'h40, 32'h1);
+    make_resident('{still, moved});
+    for (int step = 0; step < 2; step++) begin
+      errors_before = errors;
+      if (step == 0) begin
+        ring.write_register(8'h11, layouts[layout].base[31:0]);
+        ring.write_register(8'h12, {16'h0, layouts[layout].pitch_code, 2'b0, layouts[layout].base[37:32]});
+      end else begin
+        ring.write_register(8'h10, registers[8'h10]);
+      end
+      requests_before = group_requests;
+      for (int q = 0; q < 40; q++) begin
+        send_quad(txd_bench::quad_clean(moved), 56);
+      end
+      txd_wait::quiet(20);
+      fetched = group_requests - requests_before;
+      if (group_requests == requests_before) begin
+        fail($sformatf("descriptor write %0d of surface 4: its quads fetched no group afterwards", step));
+      end
+
+      // surface 3 stays resident
+      ring.read_register(8'h49, counts_before[0]);
+      ring.read_register(8'h4A, counts_before[1]);
+      requests_before = group_requests + header_requests;
+      for (int q = 0; q < 40; q++) begin
+        send_quad(txd_bench::quad_clean(still), 57);
+      end
+      txd_wait::quiet(20);
+      ring.read_register(8'h49, counts_after[0]);
+      ring.read_register(8'h4A, counts_after[1]);
+      if (group_requests + header_requests != requests_before || counts_after[0] != counts_before[0]
+          || counts_after[1] != counts_before[1]) begin
+        fail($sformatf("descriptor write %0d of surface 4: surface 3 fetched %0d lines and groups", step,
+                       group_requests + header_requests - requests_before));
+      end
+      $display("descriptor write %0d of surface 4: %0d of its groups fetched, then over quads of surface 3 FILL_COUNT %0d to %0d and HEADER_MISS_COUNT %0d to %0d, %0d mismatches",
+               step, fetched, counts_before[0], counts_after[0], counts_before[1], counts_after[1],
+               errors - errors_before);
+    end
   endtask
 
   // The quad reads four groups of four tiles on four header lines. The invalidate is taken after its first L1
@@ -1321,64 +1684,148 @@ module txd_tb;
     run_window_conflicts();
   endtask
 
+  // Pixel p reads columns with x[1] = p[0] and rows with y[1] = p[1], so the four pixels share no bank and the
+  // quad takes one bank cycle wherever their windows lie.
+  function automatic logic [191:0] quad_apart(int surface [4], region_t regions [$]);
+    logic [191:0] pixels;
+    region_t region;
+    int x;
+    int y;
+    for (int p = 0; p < 4; p++) begin
+      region = regions[surface[p]];
+      x = 4 * random_range((region.x0 + 3) / 4, (region.x1 - 3) / 4) + 2 * (p % 2);
+      y = 4 * random_range((region.y0 + 3) / 4, (region.y1 - 3) / 4) + 2 * (p / 2);
+      pixels[48 * p +: 48] = pixel(region.surface, x, y, $urandom, $urandom);
+    end
+    return pixels;
+  endfunction
+
+  // the quad of (0,0), (18,0), (0,2) and (18,2), moved by a multiple of four texels, which keeps its banks
+  function automatic logic [191:0] quad_far(int surface);
+    int x;
+    int y;
+    x = 4 * random_range(0, 2);
+    y = 4 * random_range(0, 2);
+    return {pixel(surface, x + 18, y + 2, $urandom, $urandom), pixel(surface, x, y + 2, $urandom, $urandom),
+            pixel(surface, x + 18, y, $urandom, $urandom), pixel(surface, x, y, $urandom, $urandom)};
+  endfunction
+
+  function automatic logic [191:0] quad_one_cycle(int kind, region_t regions [$]);
+    int surface [4];
+    int first;
+    case (kind)
+      0: return quad_far(5);
+      1: begin
+        first = random_range(0, 3);
+        for (int p = 0; p < 4; p++) begin
+          surface[p] = (p % 2 == 0) ? first : (first + 1) % 4;
+        end
+      end
+      default: begin
+        first = random_range(0, 3);
+        for (int p = 0; p < 4; p++) begin
+          surface[p] = (first + p) % 4;
+        end
+      end
+    endcase
+    return quad_apart(surface, regions);
+  endfunction
+
   task automatic run_window_conflicts();
     region_t regions [$];
     logic [191:0] pixels;
     schedule_t schedule;
+    string names [4];
     int latency;
-    int most [3];
-    int least [3];
-    int passes [3];
-    int count [3];
+    int most [4];
+    int counted [4];
+    int sent [4];
+    int count [5];
     int kind;
     int far;
     int near;
     int along;
     int across;
+    int unsigned requests_before;
+    int errors_before;
 
     force_ready = 1;
     for (int s = 1; s <= 4; s++) begin
       add_surface(s, 128, 128, 0, 0);
       regions.push_back(txd_bench::group_region(s, 2, 2, 3, 3));
     end
+    add_surface(5, 128, 128, 0, 0);
+    regions.push_back(txd_bench::group_region(5, 0, 0, 4, 2));
     // these surfaces had other texels in the edge cases
     ring.write_register(8'h40, 32'h1);
     make_resident(regions);
     probe(regions[0]);
 
-    // alone into an empty block: mixed surfaces, wide quads, and pixels on one texel
-    for (int k = 0; k < 3; k++) begin
+    // QUADS OF ONE BANK CYCLE ALONE
+    names[0] = "one surface, windows apart";
+    names[1] = "two surfaces";
+    names[2] = "four surfaces";
+    names[3] = "four pixels on one texel";
+    for (int k = 0; k < 4; k++) begin
       most[k] = 0;
-      least[k] = 1000;
-      passes[k] = 0;
+      counted[k] = 0;
+      sent[k] = 0;
     end
-    for (int q = 0; q < 18; q++) begin
-      kind = q % 3;
-      case (kind)
-        0: pixels = {pixel(random_range(1, 4), 20, 20, $urandom, $urandom), pixel(4, 21, 22, $urandom, $urandom),
-                     pixel(3, 23, 17, $urandom, $urandom), pixel(1, 18, 19, $urandom, $urandom)};
-        1: pixels = {pixel(2, 30 + random_below(8), 36, $urandom, $urandom), pixel(2, 36, 17, $urandom, $urandom),
-                     pixel(2, 17, 36, $urandom, $urandom), pixel(2, 17, 17, $urandom, $urandom)};
-        default: pixels = {4{pixel(2, 20, 20, 64, 192)}};
-      endcase
+    errors_before = errors;
+    for (int q = 0; q < 24; q++) begin
+      kind = q % 4;
+      if (q == 0) begin
+        pixels = {pixel(5, 18, 2, $urandom, $urandom), pixel(5, 0, 2, $urandom, $urandom),
+                  pixel(5, 18, 0, $urandom, $urandom), pixel(5, 0, 0, $urandom, $urandom)};
+      end else if (kind == 3) begin
+        pixels = {4{pixel(2, 20, 20, 64, 192)}};
+      end else begin
+        pixels = quad_one_cycle(kind, regions);
+      end
       schedule = txd_ref::schedule_of(txd_bench::committed_descriptors(), pixels);
-      txd_wait::quiet(20);
+      if (schedule.bank_cycles != 1) begin
+        fail($sformatf("bench: quad %h of kind %s takes %0d bank cycles, not 1", pixels, names[kind],
+                       schedule.bank_cycles));
+      end
+      txd_wait::quiet(40);
       send_quad(pixels, 60 + kind);
       txd_wait::drained(1000);
       latency = int'(quads.history[$].first_valid_cycle - quads.history[$].accept_cycle) - 1;
-      passes[kind] = int'(schedule.passes);
+      sent[kind]++;
+      if (quads.history[$].eligible) begin
+        counted[kind]++;
+      end else begin
+        fail($sformatf("%s alone: quad accepted at cycle %0d was not a conflict-free hit into an empty block",
+                       names[kind], quads.history[$].accept_cycle));
+      end
       if (latency > most[kind]) most[kind] = latency;
-      if (latency < least[kind]) least[kind] = latency;
+      if (latency > 11) begin
+        fail($sformatf("%s alone: quad %h took %0d cycles, above the hit latency limit of 11", names[kind], pixels,
+                       latency));
+      end
     end
-    $display("mixed surfaces alone: %0d passes, %0d to %0d cycles", passes[0], least[0], most[0]);
-    $display("wide quads alone: %0d passes, %0d to %0d cycles", passes[1], least[1], most[1]);
-    $display("four pixels on one texel alone: %0d pass, %0d to %0d cycles", passes[2], least[2], most[2]);
-    if (passes[0] != 4 || passes[1] != 4 || passes[2] != 1) begin
-      fail("bench: the mixed and wide quads are not window conflicts");
+    for (int k = 0; k < 4; k++) begin
+      $display("%s alone: %0d quads of one bank cycle, %0d counted in the hit latency, at most %0d cycles", names[k],
+               sent[k], counted[k], most[k]);
     end
+    $display("quads of one bank cycle alone: %0d mismatches", errors - errors_before);
+
+    // A STREAM OF THEM
+    txd_wait::quiet(20);
+    requests_before = group_requests + header_requests;
+    for (int q = 0; q < 240; q++) begin
+      send_quad(quad_one_cycle(q % 3, regions), 64);
+    end
+    txd_wait::drained(10000);
+    if (group_requests + header_requests != requests_before) begin
+      fail($sformatf("quads apart: %0d L1 requests while every group was resident",
+                     group_requests + header_requests - requests_before));
+    end
+    check_accepts(64, "quads apart in a stream");
+    check_spacing(64, "quads apart in a stream");
 
     // Only pixel far reaches a third group row or column, through its second texel, and only pixel near sits one
-    // group lower, so the quad spans three groups and needs a pass for each pixel.
+    // group lower, so the windows differ; each quad still leaves after its own bank cycles.
     for (int q = 0; q < 48; q++) begin
       far = q % 4;
       near = (far + 1 + (q / 4) % 3) % 4;
@@ -1388,13 +1835,10 @@ module txd_tb;
         pixels[48 * p +: 48] = ((q / 12) % 2 == 0) ? pixel(3, across, along, $urandom, random_range(1, 255))
                                                    : pixel(3, along, across, random_range(1, 255), $urandom);
       end
-      schedule = txd_ref::schedule_of(txd_bench::committed_descriptors(), pixels);
-      if (schedule.passes != 4) begin
-        fail("bench: a quad over three group rows or columns is not a window conflict");
-      end
       send_quad(pixels, 71);
     end
     txd_wait::drained(100000);
+    check_spacing(71, "three group rows or columns");
 
     // streams of each kind
     for (int q = 0; q < 300; q++) begin
@@ -1413,17 +1857,17 @@ module txd_tb;
       send_quad(pixels, 70);
     end
     txd_wait::drained(100000);
-    for (int k = 0; k < 3; k++) begin
+    check_spacing(70, "mixed stream");
+    for (int k = 0; k < 5; k++) begin
       count[k] = 0;
     end
     foreach (quads.history[i]) begin
       if (quads.history[i].tag == 70) begin
-        kind = quads.history[i].passes == 4 ? 0 : (quads.history[i].bank_cycles > 1 ? 1 : 2);
-        count[kind]++;
+        count[quads.history[i].bank_cycles]++;
       end
     end
-    $display("mixed stream: %0d window conflicts, %0d bank conflicts, %0d conflict-free, all bit-exact", count[0],
-             count[1], count[2]);
+    $display("mixed stream: %0d of one bank cycle, %0d of two, %0d of three, %0d of four", count[1], count[2],
+             count[3], count[4]);
     check_counters();
   endtask
 
