@@ -422,8 +422,10 @@ A counter event in the cycle of a clearing write is counted after the clear.
 
 A write to any of a surface's three descriptor registers also drops every resident group and header line of that
 surface, whether or not the value changed, because they were fetched under the old base, pitch or size. Other surfaces
-stay resident. Software writes ``INVALIDATE`` after it changes a surface's texels or headers in memory without moving
-it.
+stay resident, even one with the same base, since groups and header lines are held by surface. Software writes
+``INVALIDATE`` after it changes a surface's texels or headers in memory without moving it. Moving a surface takes up
+to three writes, and quads between them see each intermediate descriptor, so software moves a surface while no quad
+names it.
 
 Where requests meet
 -------------------
@@ -470,8 +472,9 @@ specification (the domains may then disagree about an open access).
 - drops every quad in the pipeline and every queued output, with no output for them; ``quad_in_ready``,
   ``quad_out_valid``, ``l1_req_valid`` and ``l1_ret_credit`` are low while it acts;
 - drops every resident group and header line, the descriptors and the counters;
-- drops the L1 side's outstanding requests: the L1 must drop its own record of requests and its credit count with
-  ``rst_n``, and must not return beats for requests made before it;
+- drops the L1 side's outstanding requests: while ``rst_n`` is low the L1 must drop its own record of requests, the
+  beats it still owes and its credit count, and must ignore ``l1_ret_credit``, which can still pulse in the cycles
+  before the reset acts; it must not return beats for requests made before the reset;
 - after it ends, the block pulses ``l1_ret_credit`` four times, one a cycle, and raises ``quad_in_ready``;
 - closes any open ring access without performing it if the core had not yet done so, drops a waiting result (a later
   poll is answered refused), and the node answers refused to accesses addressed to it until the core domain is out

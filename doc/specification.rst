@@ -265,7 +265,9 @@ Misses and fills
 
 - A quad in S that needs a group that is not resident stops the scheduler, with the quad held in S. For each missing
   group the scheduler picks a victim slot round robin, never a slot that the quad in S or the quad in T uses, writes the
-  group's tag into it with the valid bit clear, and asks the miss unit to fill it. Missing groups are filled one after
+  group's tag into it with the valid bit clear, and asks the miss unit to fill it. The victim pointer starts at slot 0
+  after reset and moves on one slot in every cycle in which it is tested, whether the slot is taken or skipped, so
+  with nothing skipped the slots are taken in order. Missing groups are filled one after
   another in pixel and window order. A group that several pixels name is filled once: at the fill's end every entry of
   the quad that names it takes the slot, so the same group is never fetched twice for one quad.
 - Every tag write (fill start, fill end, invalidate, descriptor write) makes the quad in T look its windows up again one
