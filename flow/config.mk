@@ -67,6 +67,8 @@ export SKIP_REPORT_METRICS = 1
 # Signals use M2 to M7 and clocks M4 to M7 (the platform's MIN_CLK_ROUTING_LAYER), M8 and M9 carry only the grid.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_post.tcl
+# The last hold misses that extraction shows are repaired on the routed layout, in POST_DETAIL_ROUTE_TCL.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_post.tcl
 
 # FINAL REPORT
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_post.tcl

@@ -463,6 +463,14 @@ foreach sink $sinks {
   [lindex $sink 0] connect $root_net
 }
 
+# Timing repair after the tree takes out buffers that serve no timing path, and in route-4 it left five nets of
+# this tree with over 100 SE pins each and a slew of 0.44 ns. The tree's buffers are therefore kept as built.
+foreach inst [$::scan_block getInsts] {
+  if { [string match scan_en_buffer* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+
 # SUPPLIES
 # The grid was built before placement, so the cells added here join it now.
 global_connect

@@ -1,0 +1,45 @@
+source $::env(TXD_FLOW_DIR)/stage_report.tcl
+
+# POST-ROUTE HOLD REPAIR
+# Hold is repaired before routing against estimated wires, and a few short paths come out a few ps worse once the
+# wires are extracted (route-4: three input-port paths, down to -2.9 ps at sign-off). They are judged here on the
+# extracted wires with a margin that covers the gap to sign-off's extraction, repaired with delay buffers, and
+# routed again incrementally. Only the new and resized cells may move.
+set hold_margin 5.0
+set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+report_stage_timing 5_2_routed
+
+set block [ord::get_db_block]
+set worst [worst_slack -min]
+puts [format "ROUTE ECO worst hold %.1f ps against a margin of %.1f ps" $worst $hold_margin]
+if {$worst < $hold_margin} {
+  set before [llength [$block getInsts]]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  puts [format "ROUTE ECO %d cells added" [expr {[llength [$block getInsts]] - $before}]]
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  report_stage_timing 5_2_eco
+}
