@@ -26,7 +26,7 @@ set port_y [expr {[$port_box yMin] / double($dbu) - 3.0}]
 
 set root_net [odb::dbNet_create $block sram_clock_root]
 $root_net setSigType CLOCK
-new_clock_buffer sram_clock_buffer_root BUFx12f_ASAP7_75t_L $port_x $port_y $clock_net $root_net
+set root [new_clock_buffer sram_clock_buffer_root BUFx12f_ASAP7_75t_L $port_x $port_y $clock_net $root_net]
 
 set branches {}
 foreach inst $::sram_clock_pins {
@@ -60,49 +60,109 @@ dict for {branch insts} $branches {
     [$inst findITerm clk] connect $net
   }
 }
+
+# SRAM LEAF BUFFERS
+# Every SRAM pin gets a BUFx6f of its own beside the branch buffer. It drives the wire to the pin, 2 um to the
+# header cache, 24 um to an inner bank and 46 um to an outer one, so a weak delay buffer never drives a long
+# wire. Such a BUFx2 made the outer banks 17 ps later than the inner ones in route-3.
+set leaves {}
+foreach inst $::sram_clock_pins {
+  set name [$inst getName]
+  set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $name/clk] -location $location \
+    -buffer_name sram_clock_buffer_leaf -net_name sram_clock_leaf
+  dict set leaves $name [[[$inst findITerm clk] getNet] getFirstOutput]
+}
 global_connect
 detailed_placement
 
 # ADVANCE
-# Delay buffers go first after the root, while even the latest SRAM leads by too much, and then in front of each
-# SRAM pin on its own. Each is legalized before the next measurement.
+# Delay buffers only drive the short input net of the next buffer, so each adds a step of 10 to 20 ps at SS.
+# They go first in front of the root buffer, while the latest SRAM still leads by the target, and then in front
+# of each leaf buffer on its own. A step that moves a pin further from the target is taken back. Each is
+# legalized before the next measurement.
 set advance_target 60.0
+set delay_count 0
 estimate_parasitics -placement
 lassign [register_arrivals clk slow] count least largest register_mean
 puts [format "CTS: clk reaches %d registers at %.1f to %.1f ps at SS, mean %.1f" $count $least $largest $register_mean]
 
-set delay_count 0
-for {set step 0} {$step < 24} {incr step} {
-  set latest [tcl::mathfunc::max {*}[dict values [sram_arrivals slow]]]
-  if {$register_mean - $latest <= $advance_target + 12.0} {
-    break
+proc sram_leads {register_mean} {
+  set leads {}
+  dict for {name arrival} [sram_arrivals slow] {
+    dict set leads $name [expr {$register_mean - $arrival}]
   }
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net sram_clock_root -location [list $port_x [expr {$port_y - 2.0}]] \
+  return $leads
+}
+
+# Puts a delay buffer in front of an input pin, beside the cell of that pin, and legalizes it.
+proc add_delay_buffer {master pin_name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inst [[ord::get_db_block] findInst [file dirname $pin_name]]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $master -load_pins [get_pins $pin_name] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name sram_delay_buffer -net_name sram_delay_net
-  incr delay_count
   detailed_placement
   estimate_parasitics -placement
 }
 
-foreach inst $::sram_clock_pins {
-  set name [$inst getName]
+# Takes out the delay buffer in front of an input pin of a cell.
+proc remove_delay_buffer {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  set buffer [[$net getFirstOutput] getInst]
+  set input [[$buffer findITerm A] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $iterm connect $input
+  estimate_parasitics -placement
+}
+
+for {set step 0} {$step < 24} {incr step} {
+  set latest [tcl::mathfunc::min {*}[dict values [sram_leads $register_mean]]]
+  if {$latest <= $advance_target} {
+    break
+  }
+  add_delay_buffer BUFx4f_ASAP7_75t_L [$root getName]/A
+  set after [tcl::mathfunc::min {*}[dict values [sram_leads $register_mean]]]
+  if {$advance_target - $after > $latest - $advance_target} {
+    remove_delay_buffer $root A
+    break
+  }
+  incr delay_count
+}
+
+# The first delay buffer is a lighter load on the clock port than the root buffer, so the register tree comes
+# about 3 ps earlier than it did before.
+lassign [register_arrivals clk slow] count least largest register_mean
+puts [format "CTS: clk reaches %d registers at %.1f to %.1f ps at SS, mean %.1f" $count $least $largest $register_mean]
+
+dict for {name leaf} $leaves {
+  set leaf_inst [$leaf getInst]
   for {set step 0} {$step < 8} {incr step} {
-    set arrival [rise_arrival [get_pins $name/clk] clk slow]
-    if {$register_mean - $arrival <= $advance_target + 6.0} {
+    set lead [dict get [sram_leads $register_mean] $name]
+    if {$lead <= $advance_target} {
       break
     }
-    # Each delay buffer stands beside the cell that drives the pin, which already has a legal place.
-    set driver [[[$inst findITerm clk] getNet] getFirstOutput]
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    set location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/clk] -location $location \
-      -buffer_name sram_delay_buffer -net_name sram_delay_net
+    add_delay_buffer BUFx2_ASAP7_75t_L [$leaf_inst getName]/A
+    set after [dict get [sram_leads $register_mean] $name]
+    if {$advance_target - $after > $lead - $advance_target} {
+      remove_delay_buffer $leaf_inst A
+      break
+    }
     incr delay_count
-    detailed_placement
-    estimate_parasitics -placement
   }
 }
+detailed_placement
+estimate_parasitics -placement
 puts "CTS: $delay_count delay buffers on the SRAM clock branch"
+dict for {name lead} [sram_leads $register_mean] {
+  puts [format "CTS: %s leads by %.1f ps at SS" $name $lead]
+}
 
 # RING CLOCK
 # In the scan modes the tester drives both clocks from one source, so the short crossings between the domains
