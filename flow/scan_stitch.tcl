@@ -260,7 +260,8 @@ foreach inst $flops {
   }
   lassign [inst_center $inst] x y
   set last_safe [expr { ![dict exists $first_stage [lindex $members end]] }]
-  lappend units [list $members $x $y [dict get $domain $inst] $last_safe]
+  set clock_net [[[lindex $members 0] findITerm CLK] getNet]
+  lappend units [list $members $x $y [dict get $domain $inst] $last_safe [$clock_net getName]]
 }
 
 # CHAINS BY LOCATION
@@ -299,8 +300,26 @@ foreach group $groups port $ports {
       set rise [expr { $band % 2 ? -[lindex $unit 2] : [lindex $unit 2] }]
       lappend keyed [list $band $rise $unit]
     }
+    # Flip-flops behind one clock gate are taken together, each gate's share in serpentine order, and the gates
+    # by the mean place of their share along the serpentine. The tree puts a gate's flip-flops under leaves of
+    # their own, so a step between gates parts the clock paths three to six levels above the leaves, where the
+    # early and late derates cost hold. Such steps needed most of the hold buffers after the tree.
+    set position 0
+    set gates {}
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      lappend order [lindex $entry 2]
+      set unit [lindex $entry 2]
+      dict lappend gates [lindex $unit 5] [list $position $unit]
+      incr position
+    }
+    set ranked {}
+    dict for {gate entries} $gates {
+      set mean [expr { [tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 0 }]] / double([llength $entries]) }]
+      lappend ranked [list $mean $entries]
+    }
+    foreach gate [lsort -real -index 0 $ranked] {
+      foreach entry [lindex $gate 1] {
+        lappend order [lindex $entry 1]
+      }
     }
   }
   if { ![lindex $order end 4] } {
