@@ -161,25 +161,46 @@ platform's clock figure. The tree builder trades skew for slack unless it is bou
 Clock nets route on M4 to M7.
 
 The nine SRAMs are not sinks of the register tree. Their clock pins are taken off ``clk`` before the tree is built
-(``flow/cts_pre.tcl``) and joined afterwards to a branch of their own (``flow/cts_post.tcl``): a root buffer under the
-clock port feeds one buffer for the west banks, one for the east banks and one for the header cache. Delay buffers
-are then added after the root, and in front of single SRAMs, until each SRAM clock pin leads the mean arrival at the
-flip-flops by about 60 ps at SS. The branch is marked dont-touch so that timing repair leaves it as built.
+(``flow/cts_pre.tcl``) and joined afterwards to a branch of their own (``flow/cts_post.tcl``). A root buffer under the
+clock port feeds one buffer for the west banks, one for the east banks and one for the header cache. Each SRAM pin
+then gets its own ``BUFx6f`` leaf beside its branch buffer, and that leaf drives the wire to the pin, about 2 um to
+the header cache, 24 um to an inner bank and 46 um to an outer one. The branch is tuned at SS with estimated wires:
+
+- Delay buffers go in front of the root buffer while the latest SRAM still leads the mean arrival at the flip-flops
+  by more than 60 ps.
+- Delay buffers then go in front of single leaves until each pin is as near to 60 ps as a step allows.
+- Every delay buffer drives only the short input net of the next buffer, so a step is 10 to 20 ps. A step that
+  leaves a pin further from 60 ps than before is taken back, and each step is legalized before it is measured.
+
+The branch is marked dont-touch so that timing repair leaves it as built.
 
 The advance is there for the SRAM inputs, which need 50 ps of hold at every corner. Launched ahead of the SRAM's
 edge by the advance, their data meets that hold through the clock-to-output of the flip-flop and the wire, without
-rows of hold buffers. The same advance is taken from the setup of paths into the SRAMs, which have over 190 ps to
+rows of hold buffers. The same advance is taken from the setup of paths into the SRAMs, which have over 140 ps to
 spare, and given to the read path after the SRAM's clock-to-output of 0.218 ns with its 10% derate. The branch has
 more wire and fewer cells than the register tree, so its delay does not scale with the register tree's between
 corners and between estimated and extracted wires. Hold at the SRAM pins is therefore judged at FF (design review,
 finding 12).
 
-In the scan modes the tester drives both clocks from one source, so the paths between the domains have hold checks
-there, which the functional constraints give up. A chain of 14 delay buffers under the ``ring_clk`` port brings
-that tree to the mean arrival of ``clk``, and hold repair after the tree also runs on the crossings.
+Up to run ``route-3`` the delay buffer of each SRAM was a ``BUFx2`` beside the branch buffer, so the weakest cell of
+the branch drove the longest wire. The outer banks (4 to 7) came about 11 ps later than the inner ones, and bank 5,
+whose wire the router drew 60.5 um long for 46.0 um between its ends, came 17 to 19 ps later (17.2 ps of advance at SS,
+against 34.2 to 36.5 ps for the inner banks and 45.2 ps for the header cache). One such step also moved a pin by far
+more than the tuning's 6 ps window, so each of the nine pins took one and all landed below the target.
 
-Figures of run ``route-3`` (``runs/route_3.rst``), from the extracted parasitics of the routed layout, with the
-arrival at a pin taken midway between its early and late arrival:
+In the scan modes the tester drives both clocks from one source, so the paths between the domains have hold checks
+there, which the functional constraints give up. A chain of delay buffers under the ``ring_clk`` port (13 in run
+``route-4-clock``) brings that tree to the mean arrival of ``clk``, and hold repair after the tree also runs on the
+crossings.
+
+Most hold buffers sit on scan steps between flip-flops whose clock paths part high in the tree. The 5% early and
+late derates then act on the unshared part of both paths, which the pessimism removal does not take back. In the
+tree of ``route-3``, with the hold buffers taken out, none of the 5,642 scan steps between flip-flops on one leaf
+missed the 10 ps hold margin at FF, while 3,824 of the 5,194 steps between flip-flops of different clock gates did.
+The chains therefore take the flip-flops of each clock gate together (``flow/scan_stitch.tcl``).
+
+Figures of run ``route-4-clock`` (``runs/route_4_clock.rst``), from the extracted parasitics of the routed layout,
+with the arrival at a pin taken midway between its early and late arrival:
 
 .. list-table::
    :header-rows: 1
@@ -188,29 +209,28 @@ arrival at a pin taken midway between its early and late arrival:
      - SS
      - FF
    * - ``clk`` insertion delay at the flip-flops, least to largest (ps)
-     - 267.5 to 293.2
-     - 162.2 to 184.2
+     - 256.5 to 283.8
+     - 146.3 to 171.7
    * - ``clk`` mean arrival at the flip-flops (ps)
-     - 282.3
-     - 171.5
+     - 267.7
+     - 156.0
    * - ``clk`` skew at the flip-flops (ps)
-     - 25.7
-     - 22.1
+     - 27.3
+     - 25.4
    * - SRAM clock advance over the mean, nine pins (ps)
-     - 17.2 to 45.2
-     - 29.8 to 43.9
+     - 58.2 to 73.9
+     - 36.6 to 43.3
    * - worst hold slack at the SRAM inputs (ps)
-     - +35.8
-     - +15.4
+     - +72.3
+     - +19.0
    * - ``ring_clk`` insertion delay, skew (ps)
-     - 294.6 to 295.6, 1.0
-     - 168.5 to 169.7, 1.3
+     - 281.0 to 282.2, 1.2
+     - 161.0 to 162.0, 1.0
 
-The advance misses the 60 ps aimed at, and at SS the clock tree check's lower bound of 40 ps. The tuning can only
-slow the branch, so an SRAM that is late on the bare branch stays late, and why the latest pin lands about 20 ps
-after the others on this grid was not traced. In run ``route-2`` (``runs/route_2.rst``), on the earlier power grid, the
-same branch gave 40.6 to 57.3 ps at SS and 38.0 to 45.1 ps at FF. No hold buffer was needed at any SRAM input in either
-run.
+The tree's estimate put the nine pins at 56.4 to 65.3 ps at SS. Extracted, the inner banks lead by 58.2 to 58.9 ps
+and the header cache by 62.3 ps, but the outer banks by 73.2 to 73.9 ps, within the clock tree check's 80 ps with
+little room. Their 46 um wires are faster once routed than the M5 estimate makes them, and why was not traced. The
+register tree's skew after routing is 2.3 ps over the tree builder's 25 ps bound at SS.
 
 Power grid
 ----------
