@@ -136,7 +136,8 @@ Checks on ``route-4-clock``:
 
 Sign-off ran on this layout with ``--only slack,clocks`` (``build/so_clk1``). ``slack`` passed 54 of 54 items. The
 worst setup in ``func`` at SS is +24.8 ps and the worst hold at FF +0.1 ps, on ``lsu_in_data[13]`` into the
-through bus, against +22.2 ps and +0.2 ps (``lsu_in_data[72]``) in the same check on ``route-3``.
+through bus, against +22.2 ps and +0.2 ps (``lsu_in_data[72]``) in the same check on ``route-3``. The ``clocks``
+check had not ended 40 minutes into the run when this record was written, so its result is not known.
 
 Open
 ----
