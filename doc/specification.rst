@@ -129,47 +129,67 @@ Size and decoder count
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The first synthesis of the whole RTL (run ``synth-decoders``, ``runs/synth_decoders.rst``) counted cells with two,
-three and four decoders. Each decoder costs about 4,300 cells, and two decoders give 55,449 cells, the nearest to
+three and four decoders. Each decoder costs about 4,300 cells, and two decoders gave 55,449 cells, the nearest to
 the planned 50,000, so ``NUM_DECODERS`` is 2 and the fill rate is half a block a cycle. A fifth or sixth decoder
 would add no fill rate, because eight single-port banks take one block a cycle, so only 2 to 4 were tried.
+
+Looking up a window per pixel then took the tags from 8,486 to 21,740 cells, and the whole netlist to 70,208 (run
+``synth-windows``, ``runs/synth_windows.rst``). With fewer decoders unavailable, the count stays above the plan's
+50,000 and below the limit of 100,000.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells (two decoders)
-   * - filter
-     - 11,052
+     - cells, one window a pass
+     - cells, a window per pixel
    * - tags
      - 8,486
+     - 21,740
+   * - filter
+     - 11,052
+     - 11,480
    * - decoders (two)
      - 7,395
+     - 7,481
    * - miss unit
      - 6,676
+     - 6,925
    * - crossbar
      - 5,255
+     - 5,240
    * - bank scheduler
      - 3,377
+     - 4,659
    * - registers
      - 2,829
+     - 2,824
    * - footprint
      - 2,656
+     - 2,046
    * - output queue
      - 2,553
+     - 2,555
    * - texel store
      - 2,103
+     - 1,998
    * - top level (reset synchronizers and buffers)
      - 1,039
+     - 1,229
    * - request input
      - 975
+     - 976
    * - through bus
+     - 816
      - 816
    * - ring node
      - 237
+     - 239
    * - total
      - 55,449
+     - 70,208
 
-The plan's estimates were low for the tags (64 entries of 26 bits with five comparators each), the miss unit
+The plan's estimates were low for the tags (64 entries of 26 bits with five comparators each, now 20), the miss unit
 (1,024 return-buffer flops and 1,088 header-tag flops) and the registers (1,184 descriptor flops).
 
 Pipeline
