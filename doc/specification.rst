@@ -134,7 +134,7 @@ the planned 50,000, so ``NUM_DECODERS`` is 2 and the fill rate is half a block a
 would add no fill rate, because eight single-port banks take one block a cycle, so only 2 to 4 were tried.
 
 Looking up a window per pixel then took the tags from 8,486 to 21,740 cells, and the whole netlist to 70,208 (run
-``synth-windows``, ``runs/synth_windows.rst``). With fewer decoders unavailable, the count stays above the plan's
+``synth-windows``, ``runs/synth_windows.rst``). Two decoders are already the fewest allowed, so the count stays above the plan's
 50,000 and below the limit of 100,000.
 
 .. list-table::
