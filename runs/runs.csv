@@ -9,3 +9,4 @@ route-3,GDS,16.7,0.0,2.7,37,0,16902,49.7,69414,route_3.rst
 route-4-clock,GDS,13.7,0.0,2.6,33,0,16636,48.9,65782,route_4_clock.rst
 route-4,GDS,8.6,0.0,-0.2,41,0,19183,50.4,87033,route_4.rst
 route-5,GDS,18.1,0.0,10.1,33,0,18800,49.4,82250,route_5.rst
+synth-windows,synthesis,-65.1,-2912.2,not run,not run,not run,16427.5,not run,70208,synth_windows.rst
