@@ -7,6 +7,6 @@ route-1,GDS,10.7,0.0,4.3,452,0,16928,49.8,69420,route_1.rst
 route-2,GDS,17.3,0.0,2.9,46,0,16931,49.8,69337,route_2.rst
 route-3,GDS,16.7,0.0,2.7,37,0,16902,49.7,69414,route_3.rst
 route-4-clock,GDS,13.7,0.0,2.6,33,0,16636,48.9,65782,route_4_clock.rst
+synth-windows,synthesis,-65.1,-2912.2,not run,not run,not run,16427.5,not run,70208,synth_windows.rst
 route-4,GDS,8.6,0.0,-0.2,41,0,19183,50.4,87033,route_4.rst
 route-5,GDS,18.1,0.0,10.1,33,0,18800,49.4,82250,route_5.rst
-synth-windows,synthesis,-65.1,-2912.2,not run,not run,not run,16427.5,not run,70208,synth_windows.rst
