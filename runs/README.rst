@@ -48,9 +48,17 @@ Records
   bump rows, and via stacks cut to six rows.
 - ``signoff_1.rst``: the first whole sign-off run, on ``route-2``, its failures, and the partial run on ``route-3``
   that followed.
+- ``route_4_clock.rst``: a strong leaf for each SRAM clock pin and scan chains ordered by clock gate, tried on
+  the first outline with the RTL of one window a pass.
+- ``synth_windows.rst``: synthesis of the RTL that looks up a window per pixel, and its cost in the tags.
+- ``route_4.rst``: the first layout of that RTL, on the outline for 46% with it, and its partial sign-off.
+- ``route_5.rst``: the clock branch and scan order of ``route-4-clock``, the scan enable tree kept as built, and
+  hold repaired on the routed layout.
 
-``placed.png`` is drawn by ``make picture`` from the placed DEF of ``place-2``, and ``routed.png`` by
-``make picture-routed`` from the final DEF of ``route-3``.
+``placed.png`` is drawn by ``make picture`` from the placed DEF of ``route-5``, and ``routed.png`` by
+``make picture-routed`` from its final DEF.
 
-The RTL was frozen at commit ``b39534a`` (``README.rst``), after the first whole sign-off met setup in every mode on
-it. Every run from ``route-1`` on was built from that RTL.
+The RTL was first frozen at commit ``b39534a``, and runs ``route-1`` to ``route-4-clock`` were built from it. A second
+reading of the plan then showed that quads with no bank conflict could take four passes, against the hit latency and
+rate that the requirements give, and that a descriptor write left its surface's old groups resident. The RTL changed
+for both at commit ``038807b``, which is the RTL of ``synth-windows`` and of every run from ``route-4`` on.
