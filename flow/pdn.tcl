@@ -13,11 +13,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M8 straps run between the M6 pairs, so the M5 to M8 stacks pass M6 where it has no strap. The VSS and VDD
-# straps of a pair share one gap, at the spacing that long M8 wires need. The pairs at 31.2 um, 74.4 um and 117.6 um
-# (VSS, with VDD 2.6 um above) pass under the chip's bump rows, so that the bumps of both nets land beside an M8
-# strap of their own and their current need not run far along the thin M9.
+# straps of a pair share one gap, at the spacing that long M8 wires need. M9 pairs stand every 10.8 um, so that every
+# 16 um bump covers an M9 strap of its own net wherever the chip's bump array lands, and the mesh is as strong north
+# to south as east to west.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 7.44 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
