@@ -239,18 +239,55 @@ Power grid
      - 1.6
      - 10.8
    * - M9
-     - mesh and the block's supply pins
+     - mesh and the block's supply pins, a VSS and a VDD strap 1.6 um apart
      - 1.6
-     - 21.6
+     - 10.8
 
 Via stacks from M5 to M8 join the mesh to the lower grid. The M8 straps lie between the M6 pairs, so every crossing
 gets its stack on both nets (``runs/place_1.rst``). Each stack has at most six rows of cuts, which keeps its M6
 pads under the deck's largest M6 width of 0.64 um. The SRAMs' M4 supply bars are picked up by the M5 straps above
-them. The M9 straps of VDD stand at x = 9.36 + 21.6 k um and those of VSS at x = 6.16 + 21.6 k um, eleven of each.
+them. The M9 straps of VDD stand at x = 9.36 + 10.8 k um and those of VSS at x = 6.16 + 10.8 k um, 22 of each.
 
-The static drop is judged with the chip's bumps on every second M9 strap of each rail, in three rows 43.2 um apart
-about the die's centre line (``signoff/txd.toml``). The M8 pairs are placed so that a VSS strap runs 0.3 um below each
-bump row (y = 31.2, 74.4 and 117.6 um) and a VDD strap 2.3 um above it. On the first grid, with a pair every 21.6 um,
-the bump rows lay on the VDD straps and 5.1 um from the nearest VSS strap, and sign-off read 2.86% of drop on VDD but
-8.82% on VSS (run ``route-2``). On the present grid it read 3.50% on VDD, in the south strip 29 um below the first
-bump row, and 3.06% on VSS (run ``route-3``), so both rails still miss the 3% limit.
+Bumps
+~~~~~
+
+The static drop is judged with the block fed from the chip's bumps, as ``[power]`` in ``signoff/txd.toml`` lists
+them. We take a flip-chip array of 16 um pads on a 30.6 um checkerboard, VDD and VSS alternating, so that each net
+has a bump every 43.3 um. That is the density of the earlier map (one bump of each net per 43.2 um square). The
+array is centred on the block:
+
+- Eight columns from x = 12.35 um to 226.55 um and five rows from y = 13.46 um to 135.86 um, 20 bumps of each net.
+- No edge of the block is more than 13.5 um from a bump row or column, which is under half the pitch of one net.
+- At 86.5 mW and 0.7 V each bump carries about 6.2 mA.
+
+The solver holds a source point as a square of the strap's width, so one point for each bump puts the whole 6.2 mA
+into 1.6 um of one M9 strap, which no real pad does. Each pad is therefore fed at five points 3.6 um apart along every
+M9 strap of its own net under it. With the M9 pairs every 10.8 um, a 16 um pad covers one or two such straps wherever
+it lands, so the map does not depend on the array being aligned to the grid.
+
+The earlier map had three rows 43.2 um apart, at y = 31.5, 74.7 and 117.9 um, and one point for each bump. It left
+the south strip, with the header cache (6.8 mW at the workload) and the miss unit, 29 um from the nearest row, and
+the west and east ends of the VSS rows 28 um and 38 um from their last bump.
+
+Drop
+~~~~
+
+Figures of sign-off on run ``route-4`` (``runs/route_4_ir.rst``), against ``route-3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - ``route-3``, earlier grid and map
+     - ``route-4``
+   * - VDD
+     - 3.50% (24.5 mV) at (107.9, 2.4) um
+     - 2.16% (15.1 mV) at (97.6, 2.4) um
+   * - VSS
+     - 3.06% (21.4 mV) at (94.6, 97.7) um
+     - 2.07% (14.5 mV) at (94.6, 97.7) um
+
+The worst points are local now. On VDD it is a through-bus cell in the bottom row, 12.6 um west of the header cache
+and below the lowest VDD strap of M8 (y = 12.2 um), so its current reaches the mesh over the M5 and M6 straps. On VSS
+it is a delay buffer of the SRAM clock branch at the pins of bank 2. The drop was not judged with the array moved
+against the block. A chip that cannot centre its array on the block must run ``ir`` with its own bump map.

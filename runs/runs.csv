@@ -6,3 +6,4 @@ cts-1,clock tree,9.8,0.0,9.6,not run,not run,not kept,not kept,not kept,cts_1.rs
 route-1,GDS,10.7,0.0,4.3,452,0,16928,49.8,69420,route_1.rst
 route-2,GDS,17.3,0.0,2.9,46,0,16931,49.8,69337,route_2.rst
 route-3,GDS,16.7,0.0,2.7,37,0,16902,49.7,69414,route_3.rst
+route-4,GDS,8.7,0.0,5.2,36,0,17000,50.0,69242,route_4_ir.rst
