@@ -18,16 +18,19 @@ Hand-off package
      - ``txd.gds``
    * - abstract
      - ``txd.lef``
+   * - placed and routed design
+     - ``txd.def``
    * - timing models
-     - ``txd_ss.lib`` (SS, 0.63 V, 100 C) and ``txd_ff.lib`` (FF, 0.77 V, 0 C), each written in a session with one corner
+     - ``txd_slow.lib`` (SS) and ``txd_fast.lib`` (FF), each written in a session with one corner, from constraints
+       without ``set_driving_cell`` (``txd_views.sdc``), so that the top's own drivers count once
    * - netlist
      - ``txd.v``
    * - parasitics
-     - ``txd_ss.spef``, ``txd_ff.spef``
+     - ``txd.spef``
    * - constraints
      - ``txd_func.sdc``, ``txd_shift.sdc``, ``txd_capture.sdc``
    * - pin order
-     - ``txd_pins.csv`` (port, edge, layer, x, y)
+     - ``txd_pins.csv`` (edge, position along it, pin, layer, x, y), supply pins included
 
 Clocks and resets
 -----------------
@@ -37,8 +40,10 @@ Clocks and resets
   source in the scan modes.
 - Port budgets count from the mean clock arrival at the block's registers, so the top balances its own tree to the
   block's clock pin with the insertion delay given in the timing models.
-- ``rst_n`` and ``ring_rst_n`` may be asserted and released at any time. Each must be held at least four cycles of both
-  clocks. The L1 must clear its credit count and drop its outstanding requests on ``rst_n``.
+- ``rst_n`` and ``ring_rst_n`` may be asserted and released at any time. Each must be held low for at least four
+  ``ring_clk`` cycles (16 ns) with both clocks running.
+- The L1's port for this block must be reset with ``rst_n``: while it is low the L1 drops its outstanding requests,
+  the beats it still owes and its credit count, and ignores ``l1_ret_credit``.
 
 Through bus
 -----------
@@ -50,13 +55,15 @@ running through both resets.
 Power
 -----
 
-The block's supply pins are the M9 straps of its mesh. The top's mesh must land on every M9 strap pair at the pitch
-that the sign-off configuration states as feed points, since the static drop of 3% per rail is judged with those
-feeds. The top's own drop adds to the block's.
+The block's supply pins are the M9 straps of its mesh, a VSS and a VDD strap every 10.8 um. The static drop of 3% per
+rail is judged with the block fed from a checkerboard of 16 um bumps at 30.6 um, centred on the block
+(``doc/floorplan.rst``, Bumps). A top whose bumps or mesh feed the block more sparsely, or off centre, must judge the
+drop again with its own feeds. The top's own drop adds to the block's.
 
 Test
 ----
 
 Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` must be 1 in both scan modes and
-``scan_en`` selects shift. Scan flops in ASAP7 give only an inverted output, so a chain may invert: the pin order file
-lists each chain's length and inversion. The SRAMs are not in the chains.
+``scan_en`` selects shift. Scan flops in ASAP7 give only an inverted output, so a chain may invert. The flow's scan
+report (``scan_chains.txt`` beside its reports) lists each chain's length and inversion. The SRAMs are not in the
+chains.
