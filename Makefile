@@ -161,6 +161,7 @@ handoff: gds
 	cp $(FINAL_DEF) $(HANDOFF)/txd.def
 	cp $(RESULTS)/6_final.v $(HANDOFF)/txd.v
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/txd.spef
+	cp $(REPORTS)/scan_chains.txt $(HANDOFF)/txd_scan_chains.txt
 	cp constraints/txd_func.sdc constraints/txd_shift.sdc constraints/txd_capture.sdc $(HANDOFF)
 	grep -v set_driving_cell constraints/txd_func.sdc > $(HANDOFF)/txd_views.sdc
 	for corner in slow fast; do \

@@ -31,6 +31,8 @@ Hand-off package
      - ``txd_func.sdc``, ``txd_shift.sdc``, ``txd_capture.sdc``
    * - pin order
      - ``txd_pins.csv`` (edge, position along it, pin, layer, x, y), supply pins included
+   * - scan chains
+     - ``txd_scan_chains.txt``
 
 Clocks and resets
 -----------------
@@ -64,6 +66,6 @@ Test
 ----
 
 Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` must be 1 in both scan modes and
-``scan_en`` selects shift. Scan flops in ASAP7 give only an inverted output, so a chain may invert. The flow's scan
-report (``scan_chains.txt`` beside its reports) lists each chain's length and inversion. The SRAMs are not in the
+``scan_en`` selects shift. Scan flops in ASAP7 give only an inverted output, so a chain may invert.
+``txd_scan_chains.txt`` in the hand-off lists each chain's length, ends and inversion. The SRAMs are not in the
 chains.
