@@ -109,10 +109,10 @@ clock pin the latency is the midpoint of its early and late arrival, as for the 
 count from. The check prints count, least, largest and mean latency and their spread (the skew) for the registers and
 the SRAMs of each clock at each corner.
 
-The SRAM clock pins are clocked ahead of the register tree, which gives the SRAMs their hold margin. The
-specification does not state the lead yet, although the design review (finding 12) asks for it at both corners. Until
-it does, the check takes the figure of about 60 ps at SS from the architecture plan (Floorplan, power and clock) and
-holds every SRAM to 40 to 80 ps ahead of the mean register arrival at SS, and to some lead above 0 at FF.
+The SRAM clock pins are clocked ahead of the register tree, which gives the SRAMs their hold margin. The floorplan
+document plans a lead of about 60 ps at SS (Clock tree), and the design review (finding 12) asks for it at both
+corners. The check holds every SRAM to 40 to 80 ps ahead of the mean register arrival at SS, and to some lead above 0
+at FF.
 
 Outline and layers
 ------------------
