@@ -282,6 +282,17 @@ module txd_tb;
     end
   endtask
 
+  // a register read that must be done and give exactly the expected value
+  task automatic read_exact(logic [7:0] address, logic [31:0] expected, string name);
+    logic [1:0] status;
+    logic [31:0] value;
+    ring.access(2'd0, address, $urandom, status, value);
+    if (status != 2'd3 || value != expected) begin
+      fail($sformatf("%s: status %0d and %0d read, %0d expected", name, status, value, expected));
+    end
+    $display("%s: %0d read, %0d expected", name, value, expected);
+  endtask
+
   // every quad of a stream leaves as many cycles after the one before as its bank cycles
   task automatic check_spacing(int tag, string name);
     int count;
@@ -675,6 +686,36 @@ module txd_tb;
       end
       send_quad(pixels, 43);
       txd_wait::drained(20000);
+    end
+
+    // Each pass skipped its hit slot and took the next, so the victim pointer is back on slot 0, and slot 2j still
+    // holds G(2j). A miss followed at once by a quad in which pixel j alone hits G(2j) keeps that hit in T for the
+    // whole miss, so the victim must be slot 2j + 1. Taking G(2j) instead would only show as a second fill of it, so
+    // FILL_COUNT is checked exactly. The other pixels read G62, far from the pointer.
+    txd_wait::quiet(4);
+    read_exact(8'h49, 32'd96, "FILL_COUNT after 64 fills and 32 passes");
+    for (int j = 0; j < 4; j++) begin
+      requests_before = group_requests;
+      gx = 2 * ((2 * j) % 16);
+      gy = 128 + (2 * j) / 16;
+      for (int p = 0; p < 4; p++) begin
+        if (p == j) begin
+          pixels[48 * p +: 48] = pixel(9, 8 * gx + 3, 8 * gy + 3, $urandom, $urandom);
+        end else begin
+          pixels[48 * p +: 48] = pixel(9, 8 * 28 + 2 + p, 8 * 131 + 2, $urandom, $urandom);
+        end
+      end
+      send_quad(txd_bench::quad_grid(9, 8 * (40 + j) + 2, 8 * 140 + 2, 1), 46 + j);
+      send_quad(pixels, 46 + j);
+      txd_wait::drained(20000);
+      check_accepts(46 + j, $sformatf("miss with pixel %0d behind it on the pointer's slot", j));
+      txd_wait::quiet(4);
+      if (group_requests - requests_before != 1) begin
+        fail($sformatf("%0d groups fetched for a miss with pixel %0d of the quad behind it on the pointer's slot, not 1",
+                       group_requests - requests_before, j));
+      end
+      read_exact(8'h49, 32'(97 + j), $sformatf("FILL_COUNT after a miss with pixel %0d behind it on slot %0d", j,
+                                                 2 * j));
     end
 
     // quads at group corners over 100 groups, so that most hit some groups and miss others
