@@ -689,33 +689,35 @@ module txd_tb;
     end
 
     // Each pass skipped its hit slot and took the next, so the victim pointer is back on slot 0, and slot 2j still
-    // holds G(2j). A miss followed at once by a quad in which pixel j alone hits G(2j) keeps that hit in T for the
+    // holds G(2j). A miss followed at once by a quad in which pixel j % 4 alone hits G(2j) keeps that hit in T for the
     // whole miss, so the victim must be slot 2j + 1. Taking G(2j) instead would only show as a second fill of it, so
-    // FILL_COUNT is checked exactly. The other pixels read G62, far from the pointer.
+    // FILL_COUNT is checked exactly. From j = 8 the pixel reaches G(2j) through its window's second row, with its
+    // first row on G(2j - 16). The other pixels read G62, far from the pointer.
     txd_wait::quiet(4);
     read_exact(8'h49, 32'd96, "FILL_COUNT after 64 fills and 32 passes");
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < 12; j++) begin
       requests_before = group_requests;
       gx = 2 * ((2 * j) % 16);
       gy = 128 + (2 * j) / 16;
       for (int p = 0; p < 4; p++) begin
-        if (p == j) begin
+        if (p != j % 4) begin
+          pixels[48 * p +: 48] = pixel(9, 8 * 28 + 2 + p, 8 * 131 + 2, $urandom, $urandom);
+        end else if (j < 8) begin
           pixels[48 * p +: 48] = pixel(9, 8 * gx + 3, 8 * gy + 3, $urandom, $urandom);
         end else begin
-          pixels[48 * p +: 48] = pixel(9, 8 * 28 + 2 + p, 8 * 131 + 2, $urandom, $urandom);
+          pixels[48 * p +: 48] = pixel(9, 8 * gx + 3, 8 * gy - 1, $urandom, $urandom);
         end
       end
-      send_quad(txd_bench::quad_grid(9, 8 * (40 + j) + 2, 8 * 140 + 2, 1), 46 + j);
-      send_quad(pixels, 46 + j);
+      send_quad(txd_bench::quad_grid(9, 8 * (40 + j) + 2, 8 * 140 + 2, 1), 90 + j);
+      send_quad(pixels, 90 + j);
       txd_wait::drained(20000);
-      check_accepts(46 + j, $sformatf("miss with pixel %0d behind it on the pointer's slot", j));
+      check_accepts(90 + j, $sformatf("miss with a hit on slot %0d behind it", 2 * j));
       txd_wait::quiet(4);
       if (group_requests - requests_before != 1) begin
-        fail($sformatf("%0d groups fetched for a miss with pixel %0d of the quad behind it on the pointer's slot, not 1",
-                       group_requests - requests_before, j));
+        fail($sformatf("%0d groups fetched for a miss with a hit on slot %0d behind it, not 1",
+                       group_requests - requests_before, 2 * j));
       end
-      read_exact(8'h49, 32'(97 + j), $sformatf("FILL_COUNT after a miss with pixel %0d behind it on slot %0d", j,
-                                                 2 * j));
+      read_exact(8'h49, 32'(97 + j), $sformatf("FILL_COUNT after a miss with a hit on slot %0d behind it", 2 * j));
     end
 
     // quads at group corners over 100 groups, so that most hit some groups and miss others
