@@ -117,27 +117,30 @@ checked on the design by the test that it names.
      - high
      - The specification already made the L1 drop its requests, beats and credits with ``rst_n``, and the block sends
        four new credits after reset. The integration notes state the L1's duty.
-     - bench run ``test=core_reset`` (reset with reads outstanding, credits counted after it)
+     - bench run ``test=core_reset``, step ``core_reset_beats_owed`` (reset with credits held and beats owed, exactly
+       four credits after it)
    * - 16
      - Resident quads with no bank conflict but pixels in far-apart windows, or on several surfaces, took four passes,
        returned after 12 cycles and ran at a quarter of the rate, against 11 cycles and one quad a cycle.
      - high
      - Every pixel's window is looked up in the same cycle (20 comparators per tag entry), and only bank conflicts
        cost cycles. A missing group that several pixels name is fetched once.
-     - bench run ``test=edges`` (the case's footprint, mixed-surface quads, latency and rate)
+     - bench run ``test=edges`` (the case's footprint and moved copies, two- and four-surface quads, latency of 9
+       cycles and one quad a cycle); ``CONFLICT_COUNT`` checked exactly in every run
    * - 17
      - A descriptor pointed at another image left the old groups and header lines of that surface resident, so later
        quads returned the old image's texels. ``INVALIDATE`` already dropped both the group tags and the header lines.
      - high
      - A write to a surface's descriptor registers drops that surface's group tags and header lines.
-     - bench run ``test=invalidate`` (header change with ``INVALIDATE``, descriptor moved without it)
+     - bench run ``test=invalidate``, steps ``invalidate_rate_change`` and ``descriptor_moves``
    * - 18
      - A descriptor write could take effect while an accepted quad was still in F or T, so the quad was clamped under
        the old size and fetched under the new base.
      - medium
      - Already handled: requests are held at the request buffer's output, and a write acts only when F, T and S are
        empty and no fill is open. The interface document now states that each quad uses one state throughout.
-     - bench run ``test=registers`` (write pending behind a quad in flight, result under one state only)
+     - bench run ``test=registers``, step ``descriptor_write_in_flight`` (each result under the old or the new state,
+       never a mix)
    * - 19
      - A ``rst_n`` pulse of six core cycles cleared the core half of the ring crossing well before the ring half, so
        a held write could be taken again after reset.
@@ -145,4 +148,5 @@ checked on the design by the test that it names.
      - The handshake is four-phase and each side waits for the other's idle level after a reset (row 3). The
        specification now gives a minimum low time of four ``ring_clk`` cycles for both resets, with both clocks
        running.
-     - bench runs ``test=core_reset`` and ``test=ring_reset`` (each reset at that width with an access open)
+     - bench run ``test=ring_reset``, step ``short_resets`` (each reset alone, low for 16 ns with a write waiting,
+       after odd and even numbers of accesses)
