@@ -11,3 +11,4 @@ route-4-ir,GDS,8.7,0.0,5.2,36,0,17000,50.0,69242,route_4_ir.rst
 synth-windows,synthesis,-65.1,-2912.2,not run,not run,not run,16427.5,not run,70208,synth_windows.rst
 route-4,GDS,8.6,0.0,-0.2,41,0,19183,50.4,87033,route_4.rst
 route-5,GDS,18.1,0.0,10.1,33,0,18800,49.4,82250,route_5.rst
+route-6,GDS,17.1,0.0,10.1,39,0,18806,49.5,82615,route_6.rst
