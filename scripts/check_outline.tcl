@@ -74,6 +74,9 @@ run_check wires {
     incr routed
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
+    # A path that starts on a layer and leaves it at once by a via, as every pin access from M1 does, has one
+    # point there and no wire. A second point on the same layer makes a wire, and so does a patch.
+    set points 0
     while { [set operation [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
       if { $operation == $odb::dbWireDecoder_TECH_VIA || $operation == $odb::dbWireDecoder_VIA } {
         set via [expr { $operation == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia] }]
@@ -81,10 +84,20 @@ run_check wires {
         if { $top > $highest } {
           lappend faults "[$net getName] has a via to [[$via getTopLayer] getName]"
         }
+        set points 1
         continue
       }
-      if { $operation ni [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
-                               $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_RECT] } {
+      if { $operation in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                               $odb::dbWireDecoder_VWIRE] } {
+        set points 0
+        continue
+      }
+      if { $operation == $odb::dbWireDecoder_POINT || $operation == $odb::dbWireDecoder_POINT_EXT } {
+        incr points
+        if { $points < 2 } {
+          continue
+        }
+      } elseif { $operation != $odb::dbWireDecoder_RECT } {
         continue
       }
       incr segments

@@ -309,6 +309,7 @@ proc routed_design { } {
 }
 
 set good_routes {route_net {
+  {M1 ( 21000 51000 ) VIA12}
   {M2 ( 21000 51000 ) ( 40000 * ) VIA23}
   {M3 ( 40000 51000 ) ( * 80000 ) VIA34}
   {M4 ( 40000 80000 ) ( 60000 * ) VIA45}

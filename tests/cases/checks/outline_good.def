@@ -14,7 +14,8 @@ PINS 1 ;
 END PINS
 NETS 3 ;
 - route_net ( sink A ) ( source Y )
-  + ROUTED M2 ( 21000 51000 ) ( 40000 * ) VIA23
+  + ROUTED M1 ( 21000 51000 ) VIA12
+    NEW M2 ( 21000 51000 ) ( 40000 * ) VIA23
     NEW M3 ( 40000 51000 ) ( * 80000 ) VIA34
     NEW M4 ( 40000 80000 ) ( 60000 * ) VIA45
     NEW M5 ( 60000 80000 ) ( * 90000 ) VIA56
