@@ -125,8 +125,8 @@ allowed. The top layer is also judged by the sign-off command's routing check.
 Results
 -------
 
-``make checks`` on the synthesized netlist, and on the placed netlist, DEF and stitch report that ``make place`` built
-from the RTL of run ``place-2`` (SHA-256 ``146284d6a513...``):
+``make checks`` on the synthesized netlist and on run ``route-6`` (``runs/route_6.rst``): its placed netlist, DEF and
+stitch report, its database after the tree, and its final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -134,50 +134,29 @@ from the RTL of run ``place-2`` (SHA-256 ``146284d6a513...``):
    * - target
      - result
    * - ``check-scan-shift``
-     - passed: 16 chains flushed with 1,548 random bits each, lengths 765 and 766 and inversion as reported; at the
-       capture 5,274 flip-flops were clocked and 6,969 sat behind closed gates, 1,709 changed and 192 captured an
-       unknown value from the SRAMs' outputs; every chain unloaded its captured state (2 minutes 10 seconds)
+     - passed: 16 chains flushed with 1,606 random bits each, lengths 794 and 795 and inversion as reported; at the
+       capture 5,666 flip-flops were clocked and 7,040 sat behind closed gates, 1,434 changed and 96 captured an
+       unknown value from the SRAMs' outputs; every chain unloaded its captured state
    * - ``check-reset-known``
-     - passed on both netlists: all five outputs 0 or 1 throughout; ``quad_in_ready`` first high at the second
-       ``clk`` edge after ``rst_n`` rose, and four ``l1_ret_credit`` pulses
+     - passed on both netlists: all five outputs 0 or 1 throughout; ``quad_in_ready`` first high in the first cycle
+       counted after ``rst_n`` rose, and four ``l1_ret_credit`` pulses
    * - ``check-through-bus``
-     - passed: 272 bits through two flip-flops in both netlists and the DEF, and every pin pair level on the west and
-       east edges of the DEF
+     - passed: 272 bits through two flip-flops in both netlists and both DEFs, and every pin pair level on the west
+       and east edges of both DEFs
    * - ``check-vt-share``
-     - passed: SLVT 4,001 of 59,635 standard cells (6.71%) in ``3_place.def``, and 4,895 of 55,440 (8.83%) in the
-       synthesized netlist when run on it by hand
+     - passed: SLVT 3,631 of 75,952 standard cells (4.78%) in ``3_place.def`` and 1,415 of 82,615 (1.71%) in
+       ``6_final.def``
    * - ``check-scan-chains``
-     - passed: 16 chains of 765 to 766 flip-flops (0.13% apart), 12,243 scan flip-flops, as reported
+     - passed: 16 chains of 794 to 795 flip-flops (0.13% apart), 12,706 scan flip-flops, as reported
    * - ``check-clock-tree``
-     - failed, since ``4_cts.odb`` does not exist yet
+     - passed: SRAM lead over the mean register arrival 50.3 to 70.0 ps at SS and 21.5 to 37.2 ps at FF; ``clk``
+       register skew 20.4 ps at SS and 22.8 ps at FF, on placement wires
    * - ``check-outline``
-     - passed: die 238.896 x 149.310 um, 1.600:1; not routed yet, so the flow's settings (M2 to M7) and the ports
-       were judged
+     - passed: die 252.288 x 157.680 um, 1.600:1; 87,529 signal nets in 1,018,873 pieces, all on M2 to M7
 
-The clock tree check has not run on the flow's own tree. On the placed database it fails, as it should, with both
-clock ports driving every sink. On a trial tree that the stock tree builder made here from the placed database, with
-no SRAM advance asked for, it gave these figures and failed the advance, since that tree balances the SRAMs with the
-registers:
-
-.. list-table::
-   :header-rows: 1
-
-   * - clock, corner
-     - registers (ps)
-     - SRAMs (ps)
-     - SRAM lead (ps)
-   * - ``clk``, SS
-     - 222.0 to 242.2, mean 233.1, skew 20.2
-     - 228.0 to 240.5
-     - -7.4 to 5.1
-   * - ``clk``, FF
-     - 127.0 to 144.9, mean 136.2, skew 17.9
-     - 133.0 to 147.2
-     - -10.9 to 3.2
-   * - ``ring_clk``, SS
-     - 62.7 to 63.5, skew 0.9
-     -
-     -
+The outline check first reported 333,000 nets as routed on M1 on this DEF, where the router reports no M1 wire. Each
+was a path that starts at a cell pin on M1 and leaves by a via at once. The check now counts a wire on a layer only
+from a path's second point there, and the good self-test case has such a via.
 
 Bad inputs
 ----------
