@@ -16,8 +16,10 @@ report_stage_timing 5_2_routed
 
 set block [ord::get_db_block]
 set worst [worst_slack -min]
-puts [format "ROUTE ECO worst hold %.1f ps against a margin of %.1f ps" $worst $hold_margin]
-if {$worst < $hold_margin} {
+set slew_misses [sta::max_slew_violation_count]
+puts [format "ROUTE ECO worst hold %.1f ps against a margin of %.1f ps, %d slew misses" $worst $hold_margin $slew_misses]
+if {$worst < $hold_margin || $slew_misses > 0} {
+  set_dont_use $::env(DONT_USE_CELLS)
   set before [llength [$block getInsts]]
   set held {}
   foreach inst [$block getInsts] {
@@ -28,6 +30,11 @@ if {$worst < $hold_margin} {
   }
   global_route -start_incremental
   repair_timing -hold -hold_margin $hold_margin
+
+  # A hold buffer at the driver of a long net drove 103 um of wire to a scan input at 0.43 ns in route-6. The new
+  # nets have no extracted wires yet, so slew and load are repaired on wires estimated from placement.
+  estimate_parasitics -placement
+  repair_design
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -42,4 +49,5 @@ if {$worst < $hold_margin} {
     read_spef -corner $corner $spef
   }
   report_stage_timing 5_2_eco
+  puts [format "ROUTE ECO %d slew misses after repair" [sta::max_slew_violation_count]]
 }
