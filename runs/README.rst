@@ -52,10 +52,15 @@ Records
   the first outline with the RTL of one window a pass.
 - ``synth_windows.rst``: synthesis of the RTL that looks up a window per pixel, and its cost in the tags.
 - ``route_4.rst``: the first layout of that RTL, on the outline for 46% with it, and its partial sign-off.
+- ``route_4_ir.rst``: M9 pairs every 10.8 um and a checkerboard bump map fed along the straps under each pad, tried
+  on the first outline.
 - ``route_5.rst``: the clock branch and scan order of ``route-4-clock``, the scan enable tree kept as built, and
   hold repaired on the routed layout.
+- ``route_6.rst``: the power grid and bump map of ``route-4-ir`` on the new outline.
+- ``route_7.rst``: slew repaired after the post-route hold buffers; the layout of the second whole sign-off.
+- ``signoff_2.rst``: the second whole sign-off run, on ``route-7``.
 
-``placed.png`` is drawn by ``make picture`` from the placed DEF of ``route-5``, and ``routed.png`` by
+``placed.png`` is drawn by ``make picture`` from the placed DEF of ``route-7``, and ``routed.png`` by
 ``make picture-routed`` from its final DEF.
 
 The RTL was first frozen at commit ``b39534a``, and runs ``route-1`` to ``route-4-clock`` were built from it. A second

@@ -12,3 +12,4 @@ synth-windows,synthesis,-65.1,-2912.2,not run,not run,not run,16427.5,not run,70
 route-4,GDS,8.6,0.0,-0.2,41,0,19183,50.4,87033,route_4.rst
 route-5,GDS,18.1,0.0,10.1,33,0,18800,49.4,82250,route_5.rst
 route-6,GDS,17.1,0.0,10.1,39,0,18806,49.5,82615,route_6.rst
+route-7,GDS,17.1,0.0,10.1,39,0,18813,49.5,82619,route_7.rst
