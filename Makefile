@@ -169,6 +169,7 @@ handoff: gds
 	    $(PNR_EXE) -exit -no_splash -threads $(THREADS) flow/handoff.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
 	done
+	cd $(HANDOFF) && sha256sum txd* > manifest.txt
 
 # The sign-off command and the project's own checks both run, and either failing fails the target.
 signoff: gds
