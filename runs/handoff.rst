@@ -22,7 +22,7 @@ from ``txd_views.sdc``, the functional constraints without ``set_driving_cell``.
     23fc361a8b6729c66e741e440071e1d48c4809e6f18fbbb69643375404f62302  txd_slow.lib
     62ac4785cf565e2e7505f40b349f6f071253c21cd2f8702f82c97cb274f83e66  txd_views.sdc
 
-The DEF, netlist and constraints are the files that sign-off read (the same SHA-256 as in its report). The GDS is
+The DEF and the three constraint files are the files that sign-off read (the same SHA-256 as in its report). The GDS is
 streamed again from the same DEF each time the flow's GDS step runs, so it is not the byte stream that sign-off
 read. Two streams of the route-7 DEF made one after the other differed in 772 bytes of their time stamps, and
 KLayout's layout comparison found their 193 cells and all their shapes identical. The package's GDS was not itself
