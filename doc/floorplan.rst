@@ -201,8 +201,8 @@ tree of ``route-3``, with the hold buffers taken out, none of the 5,642 scan ste
 missed the 10 ps hold margin at FF, while 3,824 of the 5,194 steps between flip-flops of different clock gates did.
 The chains therefore take the flip-flops of each clock gate together (``flow/scan_stitch.tcl``).
 
-Figures of run ``route-4-clock`` (``runs/route_4_clock.rst``), from the extracted parasitics of the routed layout,
-with the arrival at a pin taken midway between its early and late arrival:
+Figures of run ``route-7`` (``runs/route_7.rst``), the signed-off layout, from the flow's extracted parasitics, with
+the arrival at a pin taken midway between its early and late arrival:
 
 .. list-table::
    :header-rows: 1
@@ -211,28 +211,29 @@ with the arrival at a pin taken midway between its early and late arrival:
      - SS
      - FF
    * - ``clk`` insertion delay at the flip-flops, least to largest (ps)
-     - 256.5 to 283.8
-     - 146.3 to 171.7
+     - 245.7 to 273.2
+     - 141.4 to 162.1
    * - ``clk`` mean arrival at the flip-flops (ps)
-     - 267.7
-     - 156.0
+     - 258.8
+     - 152.6
    * - ``clk`` skew at the flip-flops (ps)
-     - 27.3
-     - 25.4
+     - 27.5
+     - 20.7
    * - SRAM clock advance over the mean, nine pins (ps)
-     - 58.2 to 73.9
-     - 36.6 to 43.3
+     - 51.0 to 70.7
+     - 31.1 to 42.1
    * - worst hold slack at the SRAM inputs (ps)
-     - +72.3
-     - +19.0
+     - +75.8
+     - +21.3
    * - ``ring_clk`` insertion delay, skew (ps)
-     - 281.0 to 282.2, 1.2
-     - 161.0 to 162.0, 1.0
+     - 259.5 to 264.4, 4.9
+     - 149.8 to 152.2, 2.4
 
-The tree's estimate put the nine pins at 56.4 to 65.3 ps at SS. Extracted, the inner banks lead by 58.2 to 58.9 ps
-and the header cache by 62.3 ps, but the outer banks by 73.2 to 73.9 ps, within the clock tree check's 80 ps with
-little room. Their 46 um wires are faster once routed than the M5 estimate makes them, and why was not traced. The
-register tree's skew after routing is 2.3 ps over the tree builder's 25 ps bound at SS.
+The tree's estimate put the nine pins at 50.3 to 70.0 ps at SS (``make check-clock-tree``). On the first outline, in
+run ``route-4-clock``, the outer banks led by 73.2 to 73.9 ps once routed against 58.2 to 58.9 ps for the inner ones:
+their 46 um wires are faster once routed than the M5 estimate makes them, and why was not traced. The register
+tree's skew after routing is 2.5 ps over the tree builder's 25 ps bound at SS. Sign-off measured 11.5 ps of skew at
+the port registers of ``clk`` at SS, against its limit of 50 ps (``runs/signoff_2.rst``).
 
 Power grid
 ----------
