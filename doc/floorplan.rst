@@ -316,3 +316,6 @@ The worst points are local now. On VDD it is a through-bus cell in the bottom ro
 and below the lowest VDD strap of M8 (y = 12.2 um), so its current reaches the mesh over the M5 and M6 straps. On VSS
 it is a delay buffer of the SRAM clock branch at the pins of bank 2. The drop was not judged with the array moved
 against the block. A chip that cannot centre its array on the block must run ``ir`` with its own bump map.
+
+On the new outline, with the map written for it, the signed-off layout ``route-7`` drops 1.71% (12.0 mV) on VDD and
+1.77% (12.4 mV) on VSS, both in the south row below the header cache (``runs/signoff_2.rst``).
