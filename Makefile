@@ -143,6 +143,11 @@ final: $(RESULTS)/1_2_yosys.v
 gds: final
 	$(FLOW) gds
 
+# The flow streams the GDS again on every run, with new time stamps, so the hand-off takes the layout as it stands
+# after the sign-off run that judged it, and builds one only where there is none.
+$(FINAL_GDS):
+	$(MAKE) --no-print-directory gds
+
 # A picture of the routed layout, drawn by OpenROAD from the final DEF.
 ROUTED_PICTURE ?= runs/routed.png
 
@@ -153,7 +158,7 @@ picture-routed: final
 # Views for the chip: GDS, DEF, LEF, netlist, parasitics, constraints and a timing model at each corner.
 HANDOFF = $(abspath $(BUILD)/handoff)
 
-handoff: gds
+handoff: $(FINAL_GDS)
 	$(FLOW) vars
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)

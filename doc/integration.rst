@@ -7,7 +7,9 @@ the top-level owner needs beyond the interface document.
 Hand-off package
 ----------------
 
-``make handoff`` builds every view from the routed database of the release run into ``build/handoff/``:
+``make handoff`` writes every view of the routed database into ``build/handoff/``, with a ``manifest.txt`` of their
+SHA-256. It takes the layout as it stands, so it runs after the ``make signoff`` that judged it, and the GDS handed
+over is then the one that sign-off read. It builds the layout only where there is none:
 
 .. list-table::
    :header-rows: 1
