@@ -3,7 +3,10 @@ Second whole sign-off
 
 The whole sign-off ran on ``route-7`` (``runs/route_7.rst``) with ``signoff run signoff/txd.toml --out
 build/signoff_runs/full5 -j 8 --record``, in ``func``, ``shift`` and ``capture`` at SS, TT and FF, in 50 minutes.
-It ended ``SIGNOFF PASS``, and wrote ``runs/signoff.csv``::
+It ended ``SIGNOFF PASS``, and wrote ``runs/signoff.csv``. A second whole run on the same layout, ``full6``
+(``--out build/signoff_runs/full6 -j 8``, without ``--record``), also ended ``SIGNOFF PASS``, with 29 checks passed,
+``record`` among them: every figure within 2% of the file, and the same figures as ``full5``. The excerpt is from
+``full5``::
 
     PASS  slack        54 of 54 items passed
     PASS  electrical   19 of 19 items passed
