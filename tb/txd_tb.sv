@@ -651,6 +651,9 @@ module txd_tb;
     region_t recent;
     logic [191:0] pixels;
     int unsigned requests_before;
+    int column [64];
+    int row [64];
+    string name;
 
     l1.latency_low = 3;
     l1.latency_high = 25;
@@ -718,6 +721,65 @@ module txd_tb;
                        group_requests - requests_before, 2 * j));
       end
       read_exact(8'h49, 32'(97 + j), $sformatf("FILL_COUNT after a miss with a hit on slot %0d behind it", 2 * j));
+    end
+
+    // The pointer stands on slot 24. Groups k = 0 to 63 are filled in turn into slot (24 + k) % 64, so that the
+    // pointer comes back to group 0. Group 2t (t below 8) is the target of pair t and the slot after it is that pair's
+    // victim. Groups 16 to 31 are the targets' left, upper and upper-left neighbours, group 32 is read by the other
+    // pixels, and the rest are fillers in group row 170.
+    for (int k = 0; k < 64; k++) begin
+      column[k] = k;
+      row[k] = 170;
+    end
+    for (int t = 0; t < 8; t++) begin
+      column[2 * t] = 4 * (t % 4) + 1;
+      row[2 * t] = t < 4 ? 160 : 163;
+    end
+    for (int t = 0; t < 4; t++) begin
+      column[16 + t] = 4 * t;
+      row[16 + t] = 160;
+      column[20 + 3 * t] = 4 * t;
+      row[20 + 3 * t] = 162;
+      column[21 + 3 * t] = 4 * t + 1;
+      row[21 + 3 * t] = 162;
+      column[22 + 3 * t] = 4 * t;
+      row[22 + 3 * t] = 163;
+    end
+    column[32] = 30;
+    row[32] = 165;
+    for (int k = 0; k < 64; k++) begin
+      send_quad(txd_bench::quad_grid(9, 8 * column[k] + 2, 8 * row[k] + 2, 1), 43);
+    end
+    txd_wait::drained(20000);
+    txd_wait::quiet(4);
+    read_exact(8'h49, 32'd172, "FILL_COUNT after 64 fills from slot 24");
+
+    // Pair t is a miss followed at once by a quad in which pixel t % 4 alone reaches target 2t, on the pointer's
+    // slot. Below t = 4 the pixel's x0 lies in the group to the left, so the target is entry 1 of its window. From
+    // t = 4 both x0 and y0 lie one group back, so the target is entry 3 and entries 0 to 2 are resident too. The
+    // victim must be the slot after the target, and each pair must fetch exactly one group.
+    for (int t = 0; t < 8; t++) begin
+      requests_before = group_requests;
+      for (int p = 0; p < 4; p++) begin
+        if (p != t % 4) begin
+          pixels[48 * p +: 48] = pixel(9, 8 * column[32] + 2 + p, 8 * row[32] + 2, $urandom, $urandom);
+        end else if (t < 4) begin
+          pixels[48 * p +: 48] = pixel(9, 8 * column[2 * t] - 1, 8 * row[2 * t] + 3, $urandom, $urandom);
+        end else begin
+          pixels[48 * p +: 48] = pixel(9, 8 * column[2 * t] - 1, 8 * row[2 * t] - 1, $urandom, $urandom);
+        end
+      end
+      send_quad(txd_bench::quad_grid(9, 8 * (40 + t) + 2, 8 * 200 + 2, 1), 110 + t);
+      send_quad(pixels, 110 + t);
+      txd_wait::drained(20000);
+      name = $sformatf("miss with pixel %0d on slot %0d through entry %0d behind it", t % 4, 24 + 2 * t,
+                       t < 4 ? 1 : 3);
+      check_accepts(110 + t, name);
+      txd_wait::quiet(4);
+      if (group_requests - requests_before != 1) begin
+        fail($sformatf("%0d groups fetched for a %s, not 1", group_requests - requests_before, name));
+      end
+      read_exact(8'h49, 32'(173 + t), $sformatf("FILL_COUNT after a %s", name));
     end
 
     // quads at group corners over 100 groups, so that most hit some groups and miss others
