@@ -1034,6 +1034,9 @@ module txd_tb;
       fail($sformatf("bench: no group read owed by the L1 with credits held (partial %0d)", partial));
     end
 
+    // The L1 returns nothing more until the reset. Its model and this task wake on the same edge in either order, so
+    // without the hold the last owed beat can be returned before the reset acts, and the case is lost.
+    l1.pause_percent = 100;
     fork
       core_reset_pulse(random_range(16, 40));
       begin
@@ -1042,6 +1045,7 @@ module txd_tb;
         source_tags.delete();
       end
     join
+    l1.pause_percent = 0;
     if (l1.credits_at_reset == 0 || l1.group_beats_at_reset == 0 || l1.partial_at_reset != partial) begin
       fail($sformatf("bench: at rst_n the L1 held %0d credits and owed %0d group beats, partly returned %0d",
                      l1.credits_at_reset, l1.group_beats_at_reset, l1.partial_at_reset));
