@@ -149,4 +149,5 @@ checked on the design by the test that it names.
        specification now gives a minimum low time of four ``ring_clk`` cycles for both resets, with both clocks
        running.
      - bench run ``test=ring_reset``, step ``short_resets`` (each reset alone, low for 16 ns with a write waiting,
-       after odd and even numbers of accesses)
+       after odd and even numbers of accesses). At 16 ns the core side's wait for the idle level is never needed, so
+       the step passes without it (``tb/README.rst``, Review faults).
