@@ -118,7 +118,7 @@ checked on the design by the test that it names.
      - The specification already made the L1 drop its requests, beats and credits with ``rst_n``, and the block sends
        four new credits after reset. The integration notes state the L1's duty.
      - bench run ``test=core_reset``, step ``core_reset_beats_owed`` (reset with credits held and beats owed, exactly
-       four credits after it)
+       four credits after it); sign-off fault ``row15_owed_read_kept``
    * - 16
      - Resident quads with no bank conflict but pixels in far-apart windows, or on several surfaces, took four passes,
        returned after 12 cycles and ran at a quarter of the rate, against 11 cycles and one quad a cycle.
@@ -132,7 +132,8 @@ checked on the design by the test that it names.
        quads returned the old image's texels. ``INVALIDATE`` already dropped both the group tags and the header lines.
      - high
      - A write to a surface's descriptor registers drops that surface's group tags and header lines.
-     - bench run ``test=invalidate``, steps ``invalidate_rate_change`` and ``descriptor_moves``
+     - bench run ``test=invalidate``, steps ``invalidate_rate_change`` and ``descriptor_moves``; sign-off fault
+       ``row17_invalidate_keeps_header_lines``
    * - 18
      - A descriptor write could take effect while an accepted quad was still in F or T, so the quad was clamped under
        the old size and fetched under the new base.
@@ -150,4 +151,4 @@ checked on the design by the test that it names.
        running.
      - bench run ``test=ring_reset``, step ``short_resets`` (each reset alone, low for 16 ns with a write waiting,
        after odd and even numbers of accesses). At 16 ns the core side's wait for the idle level is never needed, so
-       the step passes without it (``tb/README.rst``, Review faults).
+       the step passes without it (``tb/README.rst``, Faults).
