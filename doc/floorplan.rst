@@ -195,11 +195,34 @@ there, which the functional constraints give up. A chain of delay buffers under 
 ``route-4-clock``) brings that tree to the mean arrival of ``clk``, and hold repair after the tree also runs on the
 crossings.
 
-Most hold buffers sit on scan steps between flip-flops whose clock paths part high in the tree. The 5% early and
-late derates then act on the unshared part of both paths, which the pessimism removal does not take back. In the
-tree of ``route-3``, with the hold buffers taken out, none of the 5,642 scan steps between flip-flops on one leaf
+In ``route-3`` most hold buffers sat on scan steps between flip-flops whose clock paths part high in the tree. The
+5% early and late derates then act on the unshared part of both paths, which the pessimism removal does not take
+back. In that tree, with the hold buffers taken out, none of the 5,642 scan steps between flip-flops on one leaf
 missed the 10 ps hold margin at FF, while 3,824 of the 5,194 steps between flip-flops of different clock gates did.
 The chains therefore take the flip-flops of each clock gate together (``flow/scan_stitch.tcl``).
+
+In ``route-7`` the input ports take half of the 5,927 hold buffers. Their minimum delay is 0 from the mean clock
+arrival, so each register clocked after the mean needs the difference, the derates on both sides and the 8 ps of
+uncertainty on its path. The table counts each string of hold buffers by what drives its first buffer, traced back
+through buffers and inverters, from a scratch count on the routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - hold buffers
+   * - ``l1_ret_*``, ``l1_req_ready``
+     - 1,185
+   * - ``lsu_in_*``
+     - 859
+   * - ``quad_in_*``
+     - 731
+   * - ``ring_in_*``, resets, ``scan_in``
+     - 115
+   * - a flip-flop, through buffers only (727 of them on strings that end on scan inputs)
+     - 2,341
+   * - a logic gate
+     - 696
 
 Figures of run ``route-7`` (``runs/route_7.rst``), the signed-off layout, from the flow's extracted parasitics, with
 the arrival at a pin taken midway between its early and late arrival:
