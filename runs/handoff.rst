@@ -1,15 +1,15 @@
 Hand-off package
 ================
 
-``make handoff`` wrote the views of ``route-7`` into ``build/handoff/`` right after the whole sign-off run ``full6``
-on it (``runs/signoff_2.rst``), which ended ``SIGNOFF PASS``. The timing models were written in one session for each
-corner, from ``txd_views.sdc``, the functional constraints without ``set_driving_cell``. The list below is the
-package's ``manifest.txt``, which the target writes with ``sha256sum``:
+``make handoff`` wrote the views of ``route-7`` into ``build/handoff/`` right after the whole sign-off run ``full8``
+on it (``runs/signoff_3.rst``), which ended ``SIGNOFF PASS``, on the layout rebuilt from an empty build folder. The
+timing models were written in one session for each corner, from ``txd_views.sdc``, the functional constraints without
+``set_driving_cell``. The list below is the package's ``manifest.txt``, which the target writes with ``sha256sum``:
 
 ::
 
     95e702ad6ba53371559cba8a46e90ece0be2bd252dc9ff1085e138c6b18abb5d  txd.def
-    7a5a066dacd974830b4c9b397dd2865cf5bf9e06714dfe083da7d8a5491cb682  txd.gds
+    11f834d604f7d7ae312ae3e1defcdbcf3927d3ecfd42273982f53cc2d7865c85  txd.gds
     529dee428d21586d67012c4121316ea7048e26b8b29c2d689b9ab5d594068d3c  txd.lef
     6057f1ddeafd14571acc10feb6061406726dfb2a15e8b4ad2ce57f3dca4cdf80  txd.spef
     6996cfebf07c4d036dceeb06882040076e405461df01612de900305b83e40842  txd.v
@@ -22,8 +22,9 @@ package's ``manifest.txt``, which the target writes with ``sha256sum``:
     23fc361a8b6729c66e741e440071e1d48c4809e6f18fbbb69643375404f62302  txd_slow.lib
     62ac4785cf565e2e7505f40b349f6f071253c21cd2f8702f82c97cb274f83e66  txd_views.sdc
 
-The GDS, the DEF and the three constraint files carry the SHA-256 that sign-off's report of ``full6`` gives for the
-files it read. The flow streams the GDS again on each of its runs, with new time stamps (772 bytes differed between
-two streams of this DEF, and KLayout's layout comparison found their 193 cells and all their shapes identical), so
-``make handoff`` takes the layout as it stands and runs the flow only where there is none. An earlier package, written
-before that change, held a GDS streamed after sign-off had read its own.
+The GDS, the DEF and the three constraint files carry the SHA-256 that sign-off's report of ``full8`` gives for the
+files it read. Every file but the GDS equals the one of the package written after ``full6`` (``runs/signoff_2.rst``),
+whose GDS had the SHA-256 ``7a5a066d...``. The flow streams the GDS again on each of its runs, with new time stamps
+(772 bytes differed between two streams of this DEF, and KLayout's layout comparison found their 193 cells and all
+their shapes identical), so ``make handoff`` takes the layout as it stands and runs the flow only where there is none.
+An earlier package, written before that change, held a GDS streamed after sign-off had read its own.
