@@ -59,6 +59,8 @@ Records
 - ``route_6.rst``: the power grid and bump map of ``route-4-ir`` on the new outline.
 - ``route_7.rst``: slew repaired after the post-route hold buffers; the layout of the second whole sign-off.
 - ``signoff_2.rst``: the second whole sign-off run, on ``route-7``.
+- ``signoff_3.rst``: ``route-7`` rebuilt from an empty build folder, and the whole runs on it with the bench's
+  faults.
 - ``handoff.rst``: the hand-off package written from ``route-7``, with its manifest.
 
 ``placed.png`` is drawn by ``make picture`` from the placed DEF of ``route-7``, and ``routed.png`` by
