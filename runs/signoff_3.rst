@@ -31,9 +31,32 @@ at FF in ``func``, 89.8 mW, 1.77% static drop on VSS, 0.865 quads a cycle, 9 cyc
 and 99.1% of branches, 30 of 30 and 20 of 20 mutants. The ``record`` check compared them with ``runs/signoff.csv``,
 so the file was not written again.
 
+DRC on further windows
+----------------------
+
+The DRC check runs the deck on a draw of 84 of the die's 416 windows, and ``--seed`` draws others. On the same
+layout we ran it alone nine more times, ``signoff run signoff/txd.toml --only drc --seed N --out
+build/signoff_runs/drc_seedN`` for N = 1 to 9, each with its own folder. Every run passed its 3 items with no
+violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - verdict
+     - markers in rules that stock blocks break too (not judged)
+   * - default (``full8``)
+     - pass
+     - 41,382 in 13 rules
+   * - seeds 1 to 9
+     - pass in each
+     - 40,613 to 42,737 a draw, in 12 or 13 rules
+
+A scratch count of the ten draws' window files, placing each window on the 26 x 16 grid by its via shapes, gives
+about 271 distinct windows of the 416, so about a third of the die was still not run through the deck.
+
 What was not checked
 --------------------
 
-The notes of ``runs/signoff_2.rst`` stand unchanged: the DRC deck ran on the command's draw of 84 windows, paths
-and power of the SRAMs rest on their typical-only model, and 723 of 39,286 compare points of the RTL against the
-netlist rest on random cycles.
+The notes of ``runs/signoff_2.rst`` stand otherwise unchanged: paths and power of the SRAMs rest on their
+typical-only model, and 723 of 39,286 compare points of the RTL against the netlist rest on random cycles.
