@@ -1550,6 +1550,7 @@ module txd_tb;
     for (int round = 0; round < 2; round++) begin
       descriptor_moves(still, moved, moved_layout[round % 2]);
     end
+    invalidate_every_line();
     check_counters();
     l1.latency_low = 2;
     l1.latency_high = 8;
@@ -1601,6 +1602,52 @@ module txd_tb;
     end
     $display("rate change of tile (%0d, %0d) of surface 5 and INVALIDATE: %0d mismatches", tile_x, tile_y,
              errors - errors_before);
+  endtask
+
+  // Every line of the header cache holds a tile of surface 6 when INVALIDATE is written. Each tile read again must
+  // fetch its header line, so no single line may stay valid through the invalidate.
+  task automatic invalidate_every_line();
+    int unsigned requests_before;
+    int column;
+    int row;
+    int wrong;
+
+    add_surface(6, 1024, 128, 0, 0);
+    txd_wait::quiet(20);
+    for (int line = 0; line < 64; line++) begin
+      column = 64 * (line % 8) + 2;
+      row = 16 * (line / 8) + 2;
+      send_quad(txd_bench::quad_grid(6, column, row, 1), 58);
+      txd_wait::drained(20000);
+    end
+    txd_wait::quiet(4);
+    requests_before = group_requests + header_requests;
+    for (int line = 0; line < 64; line++) begin
+      send_quad(txd_bench::quad_grid(6, 64 * (line % 8) + 3, 16 * (line / 8) + 3, 1), 58);
+    end
+    txd_wait::drained(20000);
+    txd_wait::quiet(4);
+    if (group_requests + header_requests != requests_before) begin
+      fail("bench: the tiles of surface 6 were not all resident before the invalidate");
+    end
+
+    ring.write_register(8'h40, 32'h1);
+    wrong = 0;
+    for (int line = 0; line < 64; line++) begin
+      requests_before = header_requests;
+      send_quad(txd_bench::quad_grid(6, 64 * (line % 8) + 2, 16 * (line / 8) + 2, 1), 58);
+      txd_wait::drained(20000);
+      txd_wait::quiet(4);
+      if (header_requests - requests_before != 1) begin
+        wrong++;
+        if (wrong <= 3) begin
+          fail($sformatf("header cache line %0d: %0d header lines fetched for its tile after INVALIDATE, not 1", line,
+                         header_requests - requests_before));
+        end
+      end
+    end
+    $display("INVALIDATE with every header line resident: %0d of 64 lines fetched the header otherwise than once",
+             wrong);
   endtask
 
   // Surface 4 is pointed at another image without INVALIDATE, then its size register is written with the value it
