@@ -2,7 +2,7 @@ Third whole sign-off, on a rebuilt layout
 =========================================
 
 We rebuilt the layout from an empty build folder on another machine, with the same tool versions
-(``tools/README.rst``), and ran the whole sign-off on it twice. ``make gds`` took 5 minutes 29 seconds at 8 threads,
+(``tools/README.rst``), and ran the whole sign-off on it three times. ``make gds`` took 5 minutes 29 seconds at 8 threads,
 synthesis included. Its ``6_final.def`` and ``6_final.v`` have the SHA-256 that the hand-off manifest of ``route-7``
 gives (``95e702ad...`` and ``6996cfeb...``, ``runs/handoff.rst``), so the layout is ``route-7`` bit for bit.
 
@@ -12,6 +12,10 @@ gives (``95e702ad...`` and ``6996cfeb...``, ``runs/handoff.rst``), so the layout
   with 30 checks passed in 48 minutes. This commit has the bench with the column pairs of the ``evict`` run and the
   four faults of ``signoff/txd.toml`` (``tb/README.rst``, Faults), which the fault check ran for the first time in a
   whole run.
+- ``full9``, with ``--out build/signoff_runs/full9 -j 7`` on commit 04d52a8, ended ``SIGNOFF PASS`` with 30 checks
+  passed in 52 minutes, while CI ran beside it. Its bench has the last step of the ``invalidate`` run, which puts a
+  tile on every header line before an ``INVALIDATE`` (``tb/README.rst``, Surviving mutants). The twelve runs took
+  29.8 s together, and the default draw's mutants were 30 of 30 and 20 of 20.
 
 ::
 
@@ -26,7 +30,7 @@ gives (``95e702ad...`` and ``6996cfeb...``, ``runs/handoff.rst``), so the layout
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS txd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-Every figure of both runs equals that of ``full5`` (``runs/signoff_2.rst``): setup +22.8 ps at SS and hold +9.8 ps
+Every figure of the three runs equals that of ``full5`` (``runs/signoff_2.rst``): setup +22.8 ps at SS and hold +9.8 ps
 at FF in ``func``, 89.8 mW, 1.77% static drop on VSS, 0.865 quads a cycle, 9 cycles of hit latency, 99.5% of lines
 and 99.1% of branches, 30 of 30 and 20 of 20 mutants. The ``record`` check compared them with ``runs/signoff.csv``,
 so the file was not written again.
