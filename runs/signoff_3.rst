@@ -2,9 +2,10 @@ Third whole sign-off, on a rebuilt layout
 =========================================
 
 We rebuilt the layout from an empty build folder on another machine, with the same tool versions
-(``tools/README.rst``), and ran the whole sign-off on it three times. ``make gds`` took 5 minutes 29 seconds at 8 threads,
-synthesis included. Its ``6_final.def`` and ``6_final.v`` have the SHA-256 that the hand-off manifest of ``route-7``
-gives (``95e702ad...`` and ``6996cfeb...``, ``runs/handoff.rst``), so the layout is ``route-7`` bit for bit.
+(``tools/README.rst``), and ran the whole sign-off on it three times. ``make gds`` took 5 minutes 29 seconds at 8
+threads, synthesis included. Its ``6_final.def`` and ``6_final.v`` have the SHA-256 that the hand-off manifest of
+``route-7`` gives (``95e702ad...`` and ``6996cfeb...``, ``runs/handoff.rst``), so the layout is ``route-7`` bit for
+bit.
 
 - ``full7`` (``signoff run signoff/txd.toml --out build/signoff_runs/full7 -j 8``, commit e4fe4e9) ended
   ``SIGNOFF PASS`` with 29 checks passed in 46 minutes. ``make checks`` then passed 7 of 7 on the same layout.
@@ -30,10 +31,10 @@ gives (``95e702ad...`` and ``6996cfeb...``, ``runs/handoff.rst``), so the layout
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS txd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-Every figure of the three runs equals that of ``full5`` (``runs/signoff_2.rst``): setup +22.8 ps at SS and hold +9.8 ps
-at FF in ``func``, 89.8 mW, 1.77% static drop on VSS, 0.865 quads a cycle, 9 cycles of hit latency, 99.5% of lines
-and 99.1% of branches, 30 of 30 and 20 of 20 mutants. The ``record`` check compared them with ``runs/signoff.csv``,
-so the file was not written again.
+Every figure of the three runs equals that of ``full5`` (``runs/signoff_2.rst``): setup +22.8 ps at SS and hold +9.8
+ps at FF in ``func``, 89.8 mW, 1.77% static drop on VSS, 0.865 quads a cycle, 9 cycles of hit latency, 99.5% of lines
+and 99.1% of branches, 30 of 30 and 20 of 20 mutants. The ``record`` check compared them with ``runs/signoff.csv``, so
+the file was not written again.
 
 DRC on further windows
 ----------------------
