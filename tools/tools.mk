@@ -30,30 +30,43 @@ PNR_EXE = /usr/local/bin/laypnr
 export PNR_CTS_ARGS = -max_skew 25
 
 # EQUIVALENCE
-# eqcheck proves the placed netlist equal to the RTL with scan_en held at 0, where the scan outputs are not
+# eqcheck proves a netlist of the layout equal to the RTL with scan_en held at 0, where the scan outputs are not
 # compared: they come off the reference and off a copy of the netlist, with the tap cells, which have no
 # function. The synthesis stages guide the search. eqcheck refuses a path through a symbolic link and inputs in
-# its own folder, so it runs in the resolved folder and reads its inputs from in/.
+# its own folder, so it runs in the resolved folder and reads its inputs from in/. CI proves the placed netlist.
+# The routed one is proved as well, since sign-off proves it equal to the synthesized netlist but leaves some
+# points of the synthesized netlist against the RTL to random cycles.
 EQUIV_DIR = $(BUILD)/equivalence
+EQUIV_ROUTED_DIR = $(BUILD)/equivalence_routed
+EQUIV_ROUTED_NETLIST ?= $(RESULTS)/6_final.v
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
   $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(EQUIV_LIB_DIR)/fakeram_256x64.lib
 comma = ,
 
-.PHONY: ci-equivalence
+# Arguments: the netlist, the job's folder.
+define equivalence
+$(if $(NUM_DECODERS),$(error the equivalence check compares the RTL with its own NUM_DECODERS only))
+rm -rf $(2)
+mkdir -p $(2)/in $(2)/out
+gatesyn ref --top txd $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out -o $(2)/in/ref.v \
+  --findings $(2)/in/findings.txt $(RTL_FILES) > $(2)/out/ref.log 2>&1 \
+  || (tail -20 $(2)/out/ref.log; exit 1)
+perl -0pe 's/,\s*scan_out\)/)/; s/output \[15:0\] scan_out;/wire [15:0] scan_out;/; s/^\s*TAPCELL_\w+ \S+ \(\);\n//mg' \
+  $(1) > $(2)/in/net.v
+cp -r $(SYNTH_DIR)/stages $(2)/in/stages
+( cat tools/eqcheck.yaml; \
+  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+  echo "threads: $(THREADS)" ) > $(2)/job.yaml
+cd $$(realpath $(2)) && eqcheck --config job.yaml > out/eqcheck.log 2>&1 \
+  || (tail -20 out/eqcheck.log; exit 1)
+grep "Verdict:" $(2)/out/eqcheck.log
+endef
+
+.PHONY: ci-equivalence check-equivalence-routed
 ci-equivalence: place
-	$(if $(NUM_DECODERS),$(error the equivalence check compares the RTL with its own NUM_DECODERS only))
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in $(EQUIV_DIR)/out
-	gatesyn ref --top txd $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v \
-	  --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/out/ref.log 2>&1 \
-	  || (tail -20 $(EQUIV_DIR)/out/ref.log; exit 1)
-	perl -0pe 's/,\s*scan_out\)/)/; s/output \[15:0\] scan_out;/wire [15:0] scan_out;/; s/^\s*TAPCELL_\w+ \S+ \(\);\n//mg' \
-	  $(PLACED_NETLIST) > $(EQUIV_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	( cat tools/eqcheck.yaml; \
-	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
-	  echo "threads: $(THREADS)" ) > $(EQUIV_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > out/eqcheck.log 2>&1 \
-	  || (tail -20 out/eqcheck.log; exit 1)
-	grep "Verdict:" $(EQUIV_DIR)/out/eqcheck.log
+	$(call equivalence,$(PLACED_NETLIST),$(EQUIV_DIR))
+
+# The layout is taken as it stands, and built only where there is none.
+check-equivalence-routed: $(RESULTS)/6_final.gds
+	$(call equivalence,$(EQUIV_ROUTED_NETLIST),$(EQUIV_ROUTED_DIR))
