@@ -25,7 +25,7 @@ CLOCK_SDC ?= constraints/txd_func.sdc
 OUTLINE_DESIGN ?= $(firstword $(wildcard $(RESULTS)/6_final.def) $(PLACED_DEF))
 
 CHECKS = check-scan-shift check-reset-known check-through-bus check-vt-share check-scan-chains check-clock-tree \
-  check-outline
+  check-outline check-equivalence-routed
 
 .PHONY: checks checks-selftest $(CHECKS)
 
