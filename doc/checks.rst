@@ -43,11 +43,16 @@ it fails on any ``FAIL``, on a missing or unreadable input and on a run that end
      - die and signal layers
      - 1.4:1 to 1.8:1, long side west to east; signal wires, vias and pins on M2 to M7
      - ``6_final.def``, else ``3_place.def``, and the flow's settings
+   * - ``check-equivalence-routed``
+     - the routed netlist against the RTL, with ``scan_en`` at 0
+     - a complete proof of equivalence
+     - ``6_final.v``, ``rtl/``
 
 ``make checks`` runs them all, each even after another has failed. An input can be given on the command line, for
 example ``make check-vt-share VT_DESIGNS=build/flow/results/asap7/txd/base/6_final.def``. The files named in the
 table lie in ``build/flow/results/asap7/txd/base/`` and ``build/flow/reports/asap7/txd/base/``. Logs and
-simulation models go to ``build/checks/``. A check uses at most three threads.
+simulation models go to ``build/checks/``, and the equivalence proof to
+``build/equivalence_routed/``. A check uses at most three threads, except the proof, which takes ``THREADS``.
 
 Scan shift and capture
 ----------------------
@@ -114,6 +119,18 @@ document plans a lead of about 60 ps at SS (Clock tree), and the design review (
 corners. The check holds every SRAM to 40 to 80 ps ahead of the mean register arrival at SS, and to some lead above 0
 at FF.
 
+Equivalence of the routed netlist
+---------------------------------
+
+The sign-off command proves the routed layout equal to the synthesized netlist in full. Its comparison of the
+synthesized netlist with the RTL leaves 723 of 39,286 compare points to 20,000 random cycles: registers of the filter
+(528), the decoders (178) and the miss unit (17), whose next states hold products. The project's own equivalence job,
+which CI runs on the placed netlist (``ci-equivalence``), is therefore also run on the routed netlist. It proves
+every output and register of that netlist equal to the RTL, so together with the sign-off command's proof the
+synthesized netlist is proved equal to the RTL at those points too. Its verdict is the only output, so this check has
+no closing count. It passes only on the equivalence job's zero exit. Its settings and the tool's own lines are in
+``tools/README.rst`` (Equivalence).
+
 Outline and layers
 ------------------
 
@@ -153,6 +170,9 @@ stitch report, its database after the tree, and its final DEF.
        register skew 20.4 ps at SS and 22.8 ps at FF, on placement wires
    * - ``check-outline``
      - passed: die 252.288 x 157.680 um, 1.600:1; 87,529 signal nets in 1,018,873 pieces, all on M2 to M7
+   * - ``check-equivalence-routed``
+     - passed on the routed netlist of ``route-7`` (run separately, 83 s at three threads): equivalent, with nine
+       SRAMs compared at their pins
 
 The outline check first reported 333,000 nets as routed on M1 on this DEF, where the router reports no M1 wire. Each
 was a path that starts at a cell pin on M1 and leaves by a via at once. The check now counts a wire on a layer only
@@ -190,6 +210,9 @@ passes and each bad one fails on exactly its items:
    * - ``check-outline``
      - a square and an upright die; a signal wire and a port on M1; a wire and a via on M8; flow settings with
        ``MAX_ROUTING_LAYER`` at M8
+   * - ``check-equivalence-routed``
+     - not in the self-test, since one run takes minutes. A copy of the routed netlist of ``route-7`` with one AND2
+       of the first decoder changed to an OR2 was found not equivalent, with a difference at an SRAM's write data
 
 The good clock case passes with an SRAM lead of 66 ps at SS and 40 ps at FF. Its SRAMs overlap, so that their clock
 pins see one latency, and no other check reads it. On the full placed netlist, a copy with the SI pins of two
