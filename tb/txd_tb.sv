@@ -654,6 +654,9 @@ module txd_tb;
     int column [64];
     int row [64];
     string name;
+    logic [3:0] reach [4];
+    int target;
+    int count;
 
     l1.latency_low = 3;
     l1.latency_high = 25;
@@ -780,6 +783,47 @@ module txd_tb;
         fail($sformatf("%0d groups fetched for a %s, not 1", group_requests - requests_before, name));
       end
       read_exact(8'h49, 32'(173 + t), $sformatf("FILL_COUNT after a %s", name));
+    end
+
+    // The pointer stands on slot 40, and slots 40 to 56 still hold groups 16 to 32. In pair n the two to four pixels
+    // set in reach[n] all reach group 16 + 2n on the pointer's slot, so the victim test must combine the hits of
+    // several pixels. Pair 3 reaches it through entry 2, with the window's first row on group 20. The other pixels
+    // read group 32, and the misses are new groups in group row 200 from column 48.
+    reach[0] = 4'b0011;
+    reach[1] = 4'b1110;
+    reach[2] = 4'b1111;
+    reach[3] = 4'b1001;
+    for (int n = 0; n < 4; n++) begin
+      requests_before = group_requests;
+      target = 16 + 2 * n;
+      for (int p = 0; p < 4; p++) begin
+        if (!reach[n][p]) begin
+          pixels[48 * p +: 48] = pixel(9, 8 * column[32] + 2 + p, 8 * row[32] + 2, $urandom, $urandom);
+        end else if (n < 3) begin
+          pixels[48 * p +: 48] = pixel(9, 8 * column[target] + 1 + p, 8 * row[target] + 2 + p, $urandom, $urandom);
+        end else begin
+          pixels[48 * p +: 48] = pixel(9, 8 * column[target] + 1 + p, 8 * row[target] - 1, $urandom, $urandom);
+        end
+      end
+      send_quad(txd_bench::quad_grid(9, 8 * (48 + n) + 2, 8 * 200 + 2, 1), 120 + n);
+      send_quad(pixels, 120 + n);
+      txd_wait::drained(20000);
+
+      name = "miss with pixels";
+      count = 0;
+      for (int p = 0; p < 4; p++) begin
+        if (reach[n][p]) begin
+          count++;
+          name = {name, count == 1 ? " " : count == $countones(reach[n]) ? " and " : ", ", $sformatf("%0d", p)};
+        end
+      end
+      name = {name, $sformatf(" on slot %0d through entry %0d behind it", 24 + target, n < 3 ? 0 : 2)};
+      check_accepts(120 + n, name);
+      txd_wait::quiet(4);
+      if (group_requests - requests_before != 1) begin
+        fail($sformatf("%0d groups fetched for a %s, not 1", group_requests - requests_before, name));
+      end
+      read_exact(8'h49, 32'(181 + n), $sformatf("FILL_COUNT after a %s", name));
     end
 
     // quads at group corners over 100 groups, so that most hit some groups and miss others
