@@ -1,0 +1,66 @@
+Release runs
+============
+
+The sign-off command's release mode, in which nothing may stand open, ran twice on ``route-7`` as it stands in the
+build folder, the layout of the hand-off package (``runs/handoff.rst``). Both ended ``SIGNOFF PASS``, and both
+reports mark the run as a release with no check left out:
+
+- ``release1`` (``signoff run -j 12 signoff/txd.toml --release --out build/signoff_runs/release1``, commit
+  ecfdf7d) passed 30 checks in 45 minutes, with the four faults of that bench.
+- ``release2``, the same command with ``--out build/signoff_runs/release2`` on commit 023cc36, passed 30 checks in
+  41 minutes. Its bench has the ``evict`` run's four pairs with several pixels on the victim pointer's slot, and its
+  fault check ran the six faults of ``signoff/txd.toml`` (``tb/README.rst``, Faults).
+
+The excerpt is from ``release2``::
+
+    PASS  bench        16 of 16 items passed, 279 s
+    PASS  lvs          7 of 7 items passed, 522 s
+    PASS  coverage     3 of 3 items passed, 594 s
+    PASS  slack        54 of 54 items passed, 598 s
+    PASS  gatesim      24 of 24 items passed, 1303 s
+    PASS  ir           2 of 2 items passed, 1634 s
+    PASS  drc          3 of 3 items passed, 1664 s
+            note: the deck ran on 84 of the die's 416 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 1705 s
+    PASS  faults       6 of 6 items passed, 310 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS txd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Both runs read the hand-off's GDS and DEF (SHA-256 ``11f834d6...`` and ``95e702ad...`` in their reports), and every
+figure equals that of ``full5`` (``runs/signoff_2.rst``): setup +22.8 ps at SS and hold +9.8 ps at FF in ``func``,
+89.8 mW, 0.865 quads a cycle and 9 cycles of hit latency. The mutant check caught 30 of 30 and 20 of 20 of the
+default draw, and coverage stayed at 99.5% of lines and 99.1% of branches.
+
+While ``release1`` ran, ``make final`` from an earlier form of the routed equivalence target below streamed the GDS
+again, with new time stamps. We put the hand-off's GDS back before the DRC and LVS checks cut their windows, and the
+report names that file. The target now takes the layout as it stands.
+
+Equivalence of the routed netlist
+---------------------------------
+
+The sign-off's ``rtl`` check still leaves 723 of 39,286 compare points of the synthesized netlist against the RTL to
+20,000 random cycles: registers of the filter (528), the decoders (178) and the miss unit (17), whose next states hold
+products. Its ``equiv`` check proves the routed layout equal to the synthesized netlist in full. The project's own
+equivalence job, which CI runs on the placed netlist, now also proves the routed netlist of ``route-7`` equal to the
+RTL (``make check-equivalence-routed``, 83 s at three threads), which covers those points. A copy of that netlist with
+one AND2 of the first decoder changed to an OR2 was found not equivalent (``doc/checks.rst``).
+
+DRC windows
+-----------
+
+The DRC check runs the deck on 84 of the die's 416 windows of 10 um, and ``--seed`` draws others. We placed each
+window of ``release1`` and of ``drc_seed1`` to ``drc_seed9`` (``runs/signoff_3.rst``) on the 26 x 16 grid by the
+centre of its V1 shapes, with a scratch script in KLayout's Python. The ten draws cover 256 distinct windows, which
+replaces the estimate of about 271 in ``runs/signoff_3.rst``. The draws favour windows with standard cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - windows never drawn
+     - count
+   * - wholly over an SRAM
+     - 13
+   * - partly over an SRAM
+     - 54
+   * - without an SRAM, mostly in the south strip west and east of the header cache, and along the east edge
+     - 93
