@@ -142,8 +142,10 @@ allowed. The top layer is also judged by the sign-off command's routing check.
 Results
 -------
 
-``make checks`` on the synthesized netlist and on run ``route-6`` (``runs/route_6.rst``): its placed netlist, DEF and
-stitch report, its database after the tree, and its final DEF.
+``make checks THREADS=4`` at commit 51ffb33, on the synthesized netlist and on run ``route-7``
+(``runs/route_7.rst``): its placed netlist, DEF and stitch report, its database after the tree, and its final DEF and
+netlist. All eight checks passed in 2 minutes 11 seconds. Run ``route-6`` had given the same results but for the
+two counts of the final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +163,7 @@ stitch report, its database after the tree, and its final DEF.
      - passed: 272 bits through two flip-flops in both netlists and both DEFs, and every pin pair level on the west
        and east edges of both DEFs
    * - ``check-vt-share``
-     - passed: SLVT 3,631 of 75,952 standard cells (4.78%) in ``3_place.def`` and 1,415 of 82,615 (1.71%) in
+     - passed: SLVT 3,631 of 75,952 standard cells (4.78%) in ``3_place.def`` and 1,415 of 82,619 (1.71%) in
        ``6_final.def``
    * - ``check-scan-chains``
      - passed: 16 chains of 794 to 795 flip-flops (0.13% apart), 12,706 scan flip-flops, as reported
@@ -169,10 +171,9 @@ stitch report, its database after the tree, and its final DEF.
      - passed: SRAM lead over the mean register arrival 50.3 to 70.0 ps at SS and 21.5 to 37.2 ps at FF; ``clk``
        register skew 20.4 ps at SS and 22.8 ps at FF, on placement wires
    * - ``check-outline``
-     - passed: die 252.288 x 157.680 um, 1.600:1; 87,529 signal nets in 1,018,873 pieces, all on M2 to M7
+     - passed: die 252.288 x 157.680 um, 1.600:1; 87,533 signal nets in 1,018,881 pieces, all on M2 to M7
    * - ``check-equivalence-routed``
-     - passed on the routed netlist of ``route-7`` (run separately, 83 s at three threads): equivalent, with nine
-       SRAMs compared at their pins
+     - passed: equivalent, with nine SRAMs compared at their pins
 
 The outline check first reported 333,000 nets as routed on M1 on this DEF, where the router reports no M1 wire. Each
 was a path that starts at a cell pin on M1 and leaves by a via at once. The check now counts a wire on a layer only
