@@ -37,7 +37,7 @@ repair still used buffers only. Figures from the flow's logs and final report:
 
 The delay cells saved 1,053 cells and 0.5% of area, and cost 6.3 ps of setup at SS. Most of them are the smallest,
 ``HB1xp67`` (1,702 of 2,497), so each replaced little more than one buffer. The larger share of the hold buffers is
-elsewhere: after global routing, 946 endpoints that the repair after the tree had left 10 ps clear missed hold again
-on global-route parasitics, and took 2,431 buffers. That step is where a later change of the flow would save most.
+elsewhere: after global routing, 946 endpoints that the repair after the tree had brought to the 10 ps hold margin
+fell under it again on global-route parasitics, and took 2,431 buffers. That step is where a later change of the flow would save most.
 We kept ``route-7``, which is signed off and handed off, and the sign-off was not run on this layout. The scratch
 changes are not in the repository.
