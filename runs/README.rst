@@ -59,8 +59,8 @@ Records
 - ``route_6.rst``: the power grid and bump map of ``route-4-ir`` on the new outline.
 - ``route_7.rst``: slew repaired after the post-route hold buffers; the layout of the second whole sign-off.
 - ``signoff_2.rst``: the second whole sign-off run, on ``route-7``.
-- ``route_8_hold_cells.rst``: the kit's delay cells freed for hold repair, tried from ``route-7``'s placement and
-  not adopted.
+- ``route_8_hold_cells.rst``: two trials from ``route-7``'s placement with fewer hold buffers, the kit's delay
+  cells and a lower hold margin after global routing, neither adopted.
 - ``signoff_3.rst``: ``route-7`` rebuilt from an empty build folder, and the whole runs on it with the bench's
   faults.
 - ``signoff_4.rst``: the release runs on ``route-7``, the routed netlist proved equal to the RTL, and the DRC
