@@ -48,19 +48,35 @@ one AND2 of the first decoder changed to an OR2 was found not equivalent (``doc/
 DRC windows
 -----------
 
-The DRC check runs the deck on 84 of the die's 416 windows of 10 um, and ``--seed`` draws others. We placed each
-window of ``release1`` and of ``drc_seed1`` to ``drc_seed9`` (``runs/signoff_3.rst``) on the 26 x 16 grid by the
-centre of its V1 shapes, with a scratch script in KLayout's Python. The ten draws cover 256 distinct windows, which
-replaces the estimate of about 271 in ``runs/signoff_3.rst``. The draws favour windows with standard cells:
+The DRC check runs the deck on 84 of the die's 416 windows of 10 um, and ``--seed`` draws others. Besides the
+default draw and seeds 1 to 9 (``runs/signoff_3.rst``), we ran it alone for seeds 10 to 15 on the same layout, each
+as ``signoff run -j 14 signoff/txd.toml --only drc --seed N --out build/signoff_runs/drc_seedN``, in 8 to 10 minutes
+a seed. Every draw passed its 3 items, with 39,220 to 42,599 markers in the 12 or 13 rules that stock blocks break
+too.
 
-.. list-table::
-   :header-rows: 1
+We placed each window of ``release1`` and of ``drc_seed1`` to ``drc_seed15`` on the 26 x 16 grid by the centre of
+its V1 shapes, with a scratch script in KLayout's Python. The sixteen draws cover 275 distinct windows, which replaces
+the estimate of about 271 for ten draws in ``runs/signoff_3.rst`` (the same count gives 256 for those ten). The
+last six draws added 19 windows between them, so further seeds add little. The map has north at the top and west on
+the left (``#`` drawn, ``.`` never drawn)::
 
-   * - windows never drawn
-     - count
-   * - wholly over an SRAM
-     - 13
-   * - partly over an SRAM
-     - 54
-   * - without an SRAM, mostly in the south strip west and east of the header cache, and along the east edge
-     - 93
+    #.###############.######..
+    ..######################..
+    ..######################..
+    #########################.
+    .#####.#..#####....#.###..
+    .#####....#####..#.#####..
+    .#####.#..#####....######.
+    ######.#.####.#..#.######.
+    ######....#####..#.#####..
+    #####....######.##.#####..
+    .#####....#####....####...
+    .#####..#######.#..####...
+    #########.##.####.####.#..
+    #..#....####.###..........
+    .#...#..####.####.........
+    ...###.##.##.#####........
+
+The draws favour windows with standard cells. Of the 141 windows never drawn, 13 lie wholly over an SRAM and 44
+partly. The other 84 lie mostly in the south strip west and east of the header cache, and along the east edge, where
+the last column is 2.3 um wide. Those parts of the layout have not been through the deck.
