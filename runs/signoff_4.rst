@@ -77,6 +77,5 @@ the left (``#`` drawn, ``.`` never drawn)::
     .#...#..####.####.........
     ...###.##.##.#####........
 
-The draws favour windows with standard cells. Of the 141 windows never drawn, 13 lie wholly over an SRAM and 44
-partly. The other 84 lie mostly in the south strip west and east of the header cache, and along the east edge, where
+The windows never drawn are not spread evenly. Of the 141, 13 lie wholly over an SRAM and 44 partly. The other 84 lie mostly in the south strip west and east of the header cache, and along the east edge, where
 the last column is 2.3 um wide. Those parts of the layout have not been through the deck.
