@@ -1649,16 +1649,20 @@ module txd_tb;
   endtask
 
   // Every line of the header cache holds a tile of surface 6 when INVALIDATE is written. Each tile read again must
-  // fetch its header line, so no single line may stay valid through the invalidate.
+  // fetch its header line, so no single line may stay valid through the invalidate. The lines are refetched in
+  // ascending and then, after a second INVALIDATE, in descending order, because a fill that also marks another line
+  // valid shows only when that line's tile is read after the fill.
   task automatic invalidate_every_line();
     int unsigned requests_before;
     int column;
     int row;
+    int line;
     int wrong;
+    string order;
 
     add_surface(6, 1024, 128, 0, 0);
     txd_wait::quiet(20);
-    for (int line = 0; line < 64; line++) begin
+    for (line = 0; line < 64; line++) begin
       column = 64 * (line % 8) + 2;
       row = 16 * (line / 8) + 2;
       send_quad(txd_bench::quad_grid(6, column, row, 1), 58);
@@ -1666,7 +1670,7 @@ module txd_tb;
     end
     txd_wait::quiet(4);
     requests_before = group_requests + header_requests;
-    for (int line = 0; line < 64; line++) begin
+    for (line = 0; line < 64; line++) begin
       send_quad(txd_bench::quad_grid(6, 64 * (line % 8) + 3, 16 * (line / 8) + 3, 1), 58);
     end
     txd_wait::drained(20000);
@@ -1675,23 +1679,27 @@ module txd_tb;
       fail("bench: the tiles of surface 6 were not all resident before the invalidate");
     end
 
-    ring.write_register(8'h40, 32'h1);
-    wrong = 0;
-    for (int line = 0; line < 64; line++) begin
-      requests_before = header_requests;
-      send_quad(txd_bench::quad_grid(6, 64 * (line % 8) + 2, 16 * (line / 8) + 2, 1), 58);
-      txd_wait::drained(20000);
-      txd_wait::quiet(4);
-      if (header_requests - requests_before != 1) begin
-        wrong++;
-        if (wrong <= 3) begin
-          fail($sformatf("header cache line %0d: %0d header lines fetched for its tile after INVALIDATE, not 1", line,
-                         header_requests - requests_before));
+    for (int pass = 0; pass < 2; pass++) begin
+      order = pass == 0 ? "ascending" : "descending";
+      ring.write_register(8'h40, 32'h1);
+      wrong = 0;
+      for (int step = 0; step < 64; step++) begin
+        line = pass == 0 ? step : 63 - step;
+        requests_before = header_requests;
+        send_quad(txd_bench::quad_grid(6, 64 * (line % 8) + 2, 16 * (line / 8) + 2, 1), 58);
+        txd_wait::drained(20000);
+        txd_wait::quiet(4);
+        if (header_requests - requests_before != 1) begin
+          wrong++;
+          if (wrong <= 3) begin
+            fail($sformatf("header cache line %0d, %s order: %0d header lines fetched for its tile after INVALIDATE, not 1",
+                           line, order, header_requests - requests_before));
+          end
         end
       end
+      $display("INVALIDATE with every header line resident, %s order: %0d of 64 lines fetched the header otherwise than once",
+               order, wrong);
     end
-    $display("INVALIDATE with every header line resident: %0d of 64 lines fetched the header otherwise than once",
-             wrong);
   endtask
 
   // Surface 4 is pointed at another image without INVALIDATE, then its size register is written with the value it
