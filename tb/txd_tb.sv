@@ -1543,10 +1543,13 @@ module txd_tb;
       txd_wait::drained(200000);
 
       // bit 0 clear drops nothing
+      // The quads since the invalidate need not have touched every group of the region, so it is made resident
+      // before the write.
       txd_wait::quiet(20);
       for (int q = 0; q < 40; q++) begin
         send_quad(txd_bench::quad_clean(still), 51);
       end
+      make_resident('{still});
       ring.write_register(8'h40, 32'hFFFF_FFFE);
       txd_wait::quiet(20);
       requests_before = group_requests + header_requests;
