@@ -577,6 +577,8 @@ module txd_tb;
     int column;
     int row;
     int wrong;
+    int tile_high_x;
+    int tile_high_y;
     int unsigned requests_before;
 
     l1.latency_low = 5;
@@ -619,16 +621,32 @@ module txd_tb;
     l1.latency_low = 2;
     l1.latency_high = 8;
 
-    // Tiles A and B, 32 columns apart, share a line of the header cache. For every line, groups of A, A, B, B and A
-    // one at a time: the second group of each tile finds the header resident, and the others fetch it.
-    add_surface(12, 1024, 128, 0, 0);
+    // Tile A of surface 12 and tile B of surface 3 share a line of the header cache, and their tags are complements,
+    // so every tag bit of every line holds both values. For every line, groups of A, A, B, B and A one at a time: the
+    // second group of each tile finds the header resident, and the others fetch it. The L1 latency is fixed and the
+    // second group of B is sent one cycle later than that of A, so the two header hits come an even and an odd number
+    // of cycles after their line was written.
+    add_surface(12, 16384, 16384, 1, 0);
+    add_surface(3, 16384, 16384, 1, 0);
+    l1.latency_low = 5;
+    l1.latency_high = 5;
     wrong = 0;
     for (int line = 0; line < 64; line++) begin
       requests_before = header_requests;
+      tile_high_x = random_below(32);
+      tile_high_y = random_below(128);
       for (int n = 0; n < 5; n++) begin
-        column = 16 * (4 * (line % 8) + ((n == 2 || n == 3) ? 32 : 0)) + 8 * (n % 2) + 2;
-        row = 16 * (line / 8) + 8 * (n / 4) + 2;
-        send_quad(txd_bench::quad_grid(12, column, row, 1), 45);
+        if (n == 2 || n == 3) begin
+          column = 16 * (32 * (31 - tile_high_x) + 4 * (line % 8)) + 8 * (n % 2) + 2;
+          row = 16 * (8 * (127 - tile_high_y) + line / 8) + 2;
+        end else begin
+          column = 16 * (32 * tile_high_x + 4 * (line % 8)) + 8 * (n % 2) + 2;
+          row = 16 * (8 * tile_high_y + line / 8) + 8 * (n / 4) + 2;
+        end
+        if (n == 3) begin
+          @(posedge clk);
+        end
+        send_quad(txd_bench::quad_grid((n == 2 || n == 3) ? 3 : 12, column, row, 1), 45);
         txd_wait::drained(20000);
       end
       txd_wait::quiet(4);
