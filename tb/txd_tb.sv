@@ -495,7 +495,69 @@ module txd_tb;
     end
     txd_wait::drained(10000);
     quads.gap_percent = 0;
+    slot_entries();
     check_counters();
+  endtask
+
+  // Two blocks of 8 x 8 new groups fill the 64 slots in turn, so that group k of either block lies on the same slot.
+  // The second block is mirrored, so every slot holds a group with resident left and upper neighbours in one of
+  // them. Every group is then read through every window entry that stays inside its block, with all four pixels on
+  // one texel, and no group may be fetched.
+  task automatic slot_entries();
+    int gx;
+    int gy;
+    int column;
+    int row;
+    int u;
+    int v;
+    int quads_sent;
+    int quads_total;
+    int errors_before;
+    int unsigned requests_before;
+    logic [191:0] pixels;
+
+    errors_before = errors;
+    quads_total = 0;
+    add_surface(6, 1024, 1024, 1, 0);
+    for (int block = 0; block < 2; block++) begin
+      for (int k = 0; k < 64; k++) begin
+        gx = block == 0 ? 8 + k % 8 : 47 - k % 8;
+        gy = block == 0 ? 8 + k / 8 : 47 - k / 8;
+        send_quad(txd_bench::quad_grid(6, 8 * gx + 2, 8 * gy + 2, 1), 15);
+      end
+      txd_wait::drained(20000);
+      txd_wait::quiet(4);
+
+      for (int w = 0; w < 4; w++) begin
+        requests_before = group_requests + header_requests;
+        quads_sent = 0;
+        for (int k = 0; k < 64; k++) begin
+          column = block == 0 ? k % 8 : 7 - k % 8;
+          row = block == 0 ? k / 8 : 7 - k / 8;
+          if (column < w % 2 || row < w / 2) begin
+            continue;
+          end
+          gx = block == 0 ? 8 + k % 8 : 47 - k % 8;
+          gy = block == 0 ? 8 + k / 8 : 47 - k / 8;
+          // texel 7 of the group before puts the second column or row of the window on this group
+          u = w % 2 == 1 ? 8 * gx - 1 : 8 * gx + 3;
+          v = w / 2 == 1 ? 8 * gy - 1 : 8 * gy + 3;
+          for (int p = 0; p < 4; p++) begin
+            pixels[48 * p +: 48] = pixel(6, u, v, $urandom, $urandom);
+          end
+          send_quad(pixels, 15);
+          quads_sent++;
+        end
+        quads_total += quads_sent;
+        txd_wait::quiet(4);
+        if (group_requests + header_requests != requests_before) begin
+          fail($sformatf("%0d groups and header lines fetched while %0d resident groups of block %0d were read through entry %0d",
+                         group_requests + header_requests - requests_before, quads_sent, block, w));
+        end
+      end
+    end
+    $display("slot entries: %0d quads read 64 slots through every window entry, %0d mismatches", quads_total,
+             errors - errors_before);
   endtask
 
   task automatic run_conflicts();
