@@ -1515,9 +1515,18 @@ module txd_tb;
     logic [1:0] status;
     string text;
     int errors_before;
+    descriptor_set_t set;
+    group_key_t keys [16];
+    int count;
+    int gx;
+    int gy;
+    logic [37:0] old_addresses [$];
+    longint resident_cycle;
+    int refetched;
 
     force_ready = 1;
     errors_before = errors;
+    refetched = 0;
     layout[0] = txd_bench::new_layout(4096, 64, 0, 0);
     layout[1] = txd_bench::add_layout(layouts[layout[0]].base + (38'd1 << 31), layouts[layout[0]].pitch_code, 4,
                                       38'(4 * layouts[layout[0]].lines_per_row) + 38'(random_range(16, 4096)), 0, 0);
@@ -1532,6 +1541,20 @@ module txd_tb;
           address = 8'h08;
           data = {2'b0, 14'd63, 2'b0, 14'd255};
           pixels = txd_bench::quad_grid(2, 3000 + random_below(8), 8 * random_range(0, 7) + 2, 1);
+          // The groups at u = 3000 are made resident first. Under the old size the quad hits them, and under the new
+          // size it reads column 255, so no quad may fetch them after this point.
+          send_quad(pixels, 81);
+          txd_wait::quiet(20);
+          set = txd_bench::committed_descriptors();
+          txd_ref::quad_groups(set, pixels, keys, count);
+          old_addresses.delete();
+          for (int k = 0; k < count; k++) begin
+            gx = int'(keys[k][21:11]);
+            gy = int'(keys[k][10:0]);
+            old_addresses.push_back(txd_ref::header_line_address(set[2], gx >> 1, gy >> 1));
+            old_addresses.push_back(txd_ref::group_address_xy(set[2], gx, gy));
+          end
+          resident_cycle = cycle;
         end else begin
           // group (31, 0) resident under base A, group (31, 1) missing
           send_quad(txd_bench::quad_grid(2, 250, 2, 1), 81);
@@ -1557,6 +1580,17 @@ module txd_tb;
         join
         ring.poll_to_end(status, value);
         txd_wait::quiet(20);
+        if (step == 0) begin
+          foreach (old_addresses[a]) begin
+            if (request_cycle.exists(old_addresses[a]) && request_cycle[old_addresses[a]] > resident_cycle) begin
+              refetched++;
+              if (refetched <= 3) begin
+                fail($sformatf("size write of trial %0d: %h, resident for the quad at u = 3000 under the old size, fetched again",
+                               t, old_addresses[a]));
+              end
+            end
+          end
+        end
       end
     end
 
@@ -1578,6 +1612,8 @@ module txd_tb;
     end
     $display("descriptor writes with a quad in flight: %0d quads, %0d accepted 2 to 8 cycles after the write reached the node, %0d mismatches; accept offsets%s",
              2 * trials, in_window, errors - errors_before, text);
+    $display("size writes: %0d header lines and groups of the old size fetched again after they were made resident",
+             refetched);
     if (in_window < 8) begin
       fail($sformatf("bench: only %0d quads were in the front end while a descriptor write waited", in_window));
     end
