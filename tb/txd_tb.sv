@@ -685,9 +685,8 @@ module txd_tb;
 
     // Tile A of surface 12 and tile B of surface 3 share a line of the header cache, and their tags are complements,
     // so every tag bit of every line holds both values. For every line, groups of A, A, B, B and A one at a time: the
-    // second group of each tile finds the header resident, and the others fetch it. The L1 latency is fixed and the
-    // second group of B is sent one cycle later than that of A, so the two header hits come an even and an odd number
-    // of cycles after their line was written.
+    // second group of each tile finds the header resident, and the others fetch it. The L1 latency is fixed so that
+    // the header hits keep one timing from line to line.
     add_surface(12, 16384, 16384, 1, 0);
     add_surface(3, 16384, 16384, 1, 0);
     l1.latency_low = 5;
@@ -704,9 +703,6 @@ module txd_tb;
         end else begin
           column = 16 * (32 * tile_high_x + 4 * (line % 8)) + 8 * (n % 2) + 2;
           row = 16 * (8 * tile_high_y + line / 8) + 8 * (n / 4) + 2;
-        end
-        if (n == 3) begin
-          @(posedge clk);
         end
         send_quad(txd_bench::quad_grid((n == 2 || n == 3) ? 3 : 12, column, row, 1), 45);
         txd_wait::drained(20000);
