@@ -63,8 +63,8 @@ Records
   cells and a lower hold margin after global routing, neither adopted.
 - ``signoff_3.rst``: ``route-7`` rebuilt from an empty build folder, and the whole runs on it with the bench's
   faults.
-- ``signoff_4.rst``: the release runs on ``route-7``, the routed netlist proved equal to the RTL, and the DRC
-  windows that the draws have covered.
+- ``signoff_4.rst``: the release runs on ``route-7``, mutant draws 4 and 5, the routed netlist proved equal to the
+  RTL, and the DRC windows that the draws have covered.
 - ``handoff.rst``: the hand-off package written from ``route-7``, with its manifest.
 
 ``placed.png`` is drawn by ``make picture`` from the placed DEF of ``route-7``, and ``routed.png`` by

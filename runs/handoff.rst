@@ -23,7 +23,7 @@ timing models were written in one session for each corner, from ``txd_views.sdc`
     62ac4785cf565e2e7505f40b349f6f071253c21cd2f8702f82c97cb274f83e66  txd_views.sdc
 
 The GDS, the DEF and the three constraint files carry the SHA-256 that sign-off's report of ``full8`` gives for the
-files it read, as do the reports of the release runs ``release1`` and ``release2`` (``runs/signoff_4.rst``). Every
+files it read, as do the reports of the release runs ``release1`` to ``release3`` (``runs/signoff_4.rst``). Every
 file but the GDS equals the one of the package written after ``full6`` (``runs/signoff_2.rst``),
 whose GDS had the SHA-256 ``7a5a066d...``. The flow streams the GDS again on each of its runs, with new time stamps
 (772 bytes differed between two streams of this DEF, and KLayout's layout comparison found their 193 cells and all

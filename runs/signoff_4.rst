@@ -1,39 +1,60 @@
 Release runs
 ============
 
-The sign-off command's release mode, in which nothing may stand open, ran twice on ``route-7`` as it stands in the
-build folder, the layout of the hand-off package (``runs/handoff.rst``). Both ended ``SIGNOFF PASS``, and both
-reports mark the run as a release with no check left out:
+The sign-off command's release mode, in which nothing may stand open, ran three times on ``route-7`` as it stands
+in the build folder, the layout of the hand-off package (``runs/handoff.rst``). Each ended ``SIGNOFF PASS``, and each
+report marks the run as a release with no check left out:
 
 - ``release1`` (``signoff run -j 12 signoff/txd.toml --release --out build/signoff_runs/release1``, commit
   ecfdf7d) passed 30 checks in 45 minutes, with the four faults of that bench.
 - ``release2``, the same command with ``--out build/signoff_runs/release2`` on commit 023cc36, passed 30 checks in
   41 minutes. Its bench has the ``evict`` run's four pairs with several pixels on the victim pointer's slot, and its
   fault check ran the six faults of ``signoff/txd.toml`` (``tb/README.rst``, Faults).
+- ``release3``, with ``-j 14 --out build/signoff_runs/release3`` on commit 30e8161, passed 30 checks in 40 minutes.
+  Its bench has the steps that mutant draws 4 and 5 called for (below), and its fault check ran seven faults.
 
-The excerpt is from ``release2``::
+The excerpt is from ``release3``::
 
-    PASS  bench        16 of 16 items passed, 279 s
-    PASS  lvs          7 of 7 items passed, 522 s
-    PASS  coverage     3 of 3 items passed, 594 s
-    PASS  slack        54 of 54 items passed, 598 s
-    PASS  gatesim      24 of 24 items passed, 1303 s
-    PASS  ir           2 of 2 items passed, 1634 s
-    PASS  drc          3 of 3 items passed, 1664 s
+    PASS  bench        16 of 16 items passed, 204 s
+    PASS  coverage     3 of 3 items passed, 264 s
+    PASS  equiv        6 of 6 items passed, 407 s
+    PASS  lvs          7 of 7 items passed, 611 s
+    PASS  gatesim      24 of 24 items passed, 1526 s
+    PASS  drc          3 of 3 items passed, 1611 s
             note: the deck ran on 84 of the die's 416 windows; --seed draws others
-    PASS  mutants      2 of 2 items passed, 1705 s
-    PASS  faults       6 of 6 items passed, 310 s
+    PASS  mutants      2 of 2 items passed, 1632 s
+    PASS  faults       7 of 7 items passed, 294 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS txd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-Both runs read the hand-off's GDS and DEF (SHA-256 ``11f834d6...`` and ``95e702ad...`` in their reports), and every
-figure equals that of ``full5`` (``runs/signoff_2.rst``): setup +22.8 ps at SS and hold +9.8 ps at FF in ``func``,
+The three runs read the hand-off's GDS and DEF (SHA-256 ``11f834d6...`` and ``95e702ad...`` in their reports), and
+every figure equals that of ``full5`` (``runs/signoff_2.rst``): setup +22.8 ps at SS and hold +9.8 ps at FF in ``func``,
 89.8 mW, 0.865 quads a cycle and 9 cycles of hit latency. The mutant check caught 30 of 30 and 20 of 20 of the
 default draw, and coverage stayed at 99.5% of lines and 99.1% of branches.
 
 While ``release1`` ran, ``make final`` from an earlier form of the routed equivalence target below streamed the GDS
 again, with new time stamps. We put the hand-off's GDS back before the DRC and LVS checks cut their windows, and the
 report names that file. The target now takes the layout as it stands.
+
+Mutant draws 4 and 5
+--------------------
+
+Beside the default draw, which the whole runs make, we ran the mutant check with ``--seed 4`` and ``--seed 5``
+(``signoff run -j 14 signoff/txd.toml --only mutants --seed N``). Both passed their bars on the bench of commit
+8069912, but left survivors that showed gaps in the bench:
+
+- In draw 4, a fill of header line 31 also marked line 15 valid, which the ``invalidate`` run missed because it
+  refetched the lines in ascending order only. It now refetches them in descending order too, and the same change
+  stands as a fault.
+- In draw 5, an inverted tag bit of header line 8, a lost match of one pixel for one slot through one window entry,
+  and requests let out in the cycle of a register write. The ``misses``, ``hits`` and ``registers`` runs have new
+  steps for them (``tb/README.rst``, Surviving mutants).
+
+While checking the new steps, the ``invalidate`` run failed on the RTL at seed 2. Its step that writes
+``INVALIDATE`` with bit 0 clear had not made its region resident first, and the step now does. On commit 30e8161
+the reruns ``mutants_seed4c`` and ``mutants_seed5c`` caught 29 of 30 mutants each. Their survivors are the reset
+bypass of ``test_mode`` (in both draws) and the held command of the register ring loading in every cycle (draw 4),
+and neither can be seen at the ports (``tb/README.rst``).
 
 Equivalence of the routed netlist
 ---------------------------------
