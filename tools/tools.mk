@@ -29,6 +29,11 @@ PNR_EXE = /usr/local/bin/laypnr
 # CTS_ARGS in flow/config.mk takes these options on.
 export PNR_CTS_ARGS = -max_skew 25
 
+# laypnr's hold repair also pads ends that meet its margin narrowly. On the routed layout, after the hold buffer
+# trim of flow/hold_trim.tcl, one end under the margin brought 1,279 such buffers, so the repair there mends the ends
+# that miss the margin and no others. flow/route_post.tcl takes these options on.
+export PNR_ROUTED_HOLD_ARGS = -hold_missed_only
+
 # EQUIVALENCE
 # eqcheck proves a netlist of the layout equal to the RTL with scan_en held at 0, where the scan outputs are not
 # compared: they come off the reference and off a copy of the netlist, with the tap cells, which have no
