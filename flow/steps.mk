@@ -8,6 +8,6 @@ $(RESULTS_DIR)/4_1_cts.odb: $(PROJECT_DIR)/flow/cts_pre.tcl $(PROJECT_DIR)/flow/
   $(PROJECT_DIR)/flow/clock_arrival.tcl
 $(RESULTS_DIR)/5_1_grt.odb: $(PROJECT_DIR)/flow/grt_pre.tcl $(PROJECT_DIR)/flow/grt_post.tcl \
   $(PROJECT_DIR)/flow/stage_report.tcl
-$(RESULTS_DIR)/5_2_route.odb: $(PROJECT_DIR)/flow/route_post.tcl $(PROJECT_DIR)/flow/stage_report.tcl
+$(RESULTS_DIR)/5_2_route.odb: $(PROJECT_DIR)/flow/route_post.tcl $(PROJECT_DIR)/flow/hold_trim.tcl $(PROJECT_DIR)/flow/stage_report.tcl
 $(LOG_DIR)/6_report.log: $(PROJECT_DIR)/flow/final_post.tcl $(PROJECT_DIR)/flow/stage_report.tcl \
   $(PROJECT_DIR)/flow/clock_arrival.tcl $(PROJECT_DIR)/flow/units.tcl
