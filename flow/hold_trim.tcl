@@ -1,7 +1,7 @@
 # HOLD BUFFER TRIM
 # The hold repairs before routing judge hold on estimated wires, and pad ends that meet their margin narrowly too.
 # On the global routes the clock tree of clk comes out with about twice the skew that extraction then finds (46.8
-# against 27.1 ps at SS in route-7). On the extracted layout of route-7, most register inputs right behind a hold
+# against 27.5 ps at SS in route-7). On the extracted layout of route-7, most register inputs right behind a hold
 # buffer had 20 to 45 ps of hold slack at the worse corner, where the repairs aimed at 10. This step takes such
 # padding out on the routed and extracted layout: a hold buffer goes when every register input and output port that
 # it reaches keeps at least the aim plus a guard at both corners, counting the delay that the buffer takes with it
