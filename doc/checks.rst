@@ -142,10 +142,11 @@ allowed. The top layer is also judged by the sign-off command's routing check.
 Results
 -------
 
-``make checks THREADS=4`` at commit 51ffb33, on the synthesized netlist and on run ``route-7``
-(``runs/route_7.rst``): its placed netlist, DEF and stitch report, its database after the tree, and its final DEF and
-netlist. All eight checks passed in 2 minutes 11 seconds. Run ``route-6`` had given the same results but for the
-two counts of the final DEF.
+``make checks THREADS=3`` at commit 7b7075b, on the synthesized netlist and on run ``route-9``
+(``runs/route_9.rst``): its placed netlist, DEF and stitch report, its database after the tree, and its final DEF and
+netlist. All eight checks passed in 3 minutes 19 seconds, beside a sign-off run at 12 cores. ``route-9`` shares its
+placement and tree with ``route-7``, on which the same checks had passed at commit 51ffb33 with the same results but
+for the counts of the final DEF (1,415 SLVT of 82,619 standard cells, 87,533 signal nets in 1,018,881 pieces).
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +164,7 @@ two counts of the final DEF.
      - passed: 272 bits through two flip-flops in both netlists and both DEFs, and every pin pair level on the west
        and east edges of both DEFs
    * - ``check-vt-share``
-     - passed: SLVT 3,631 of 75,952 standard cells (4.78%) in ``3_place.def`` and 1,415 of 82,619 (1.71%) in
+     - passed: SLVT 3,631 of 75,952 standard cells (4.78%) in ``3_place.def`` and 1,415 of 79,847 (1.77%) in
        ``6_final.def``
    * - ``check-scan-chains``
      - passed: 16 chains of 794 to 795 flip-flops (0.13% apart), 12,706 scan flip-flops, as reported
@@ -171,7 +172,7 @@ two counts of the final DEF.
      - passed: SRAM lead over the mean register arrival 50.3 to 70.0 ps at SS and 21.5 to 37.2 ps at FF; ``clk``
        register skew 20.4 ps at SS and 22.8 ps at FF, on placement wires
    * - ``check-outline``
-     - passed: die 252.288 x 157.680 um, 1.600:1; 87,533 signal nets in 1,018,881 pieces, all on M2 to M7
+     - passed: die 252.288 x 157.680 um, 1.600:1; 84,761 signal nets in 1,012,373 pieces, all on M2 to M7
    * - ``check-equivalence-routed``
      - passed: equivalent, with nine SRAMs compared at their pins
 

@@ -201,30 +201,48 @@ back. In that tree, with the hold buffers taken out, none of the 5,642 scan step
 missed the 10 ps hold margin at FF, while 3,824 of the 5,194 steps between flip-flops of different clock gates did.
 The chains therefore take the flip-flops of each clock gate together (``flow/scan_stitch.tcl``).
 
-In ``route-7`` the input ports take half of the 5,927 hold buffers. Their minimum delay is 0 from the mean clock
-arrival, so each register clocked after the mean needs the difference, the derates on both sides and the 8 ps of
-uncertainty on its path. The table counts each string of hold buffers by what drives its first buffer, traced back
-through buffers and inverters, from a scratch count on the routed database:
+The repairs before routing judge hold on estimated wires, and the global-route estimate gives the ``clk`` registers
+46.8 ps of skew at SS where the extracted tree has 27.5 ps. On the extracted layout of ``route-7`` most register inputs
+behind a hold buffer had 10 to 35 ps more hold slack than the repairs' 10 ps aim. Since ``route-9`` the flow takes that
+padding out after routing (``flow/hold_trim.tcl``): a hold buffer goes where every endpoint that it reaches keeps
+12 ps of hold slack at both corners without it, and the post-route repair then mends only the ends under its 5 ps
+margin. That took 2,368 of the 5,522 buffers of the repairs before routing, and the repair after it added one
+(``runs/route_9.rst``).
+
+The input ports take most of what is left. Their minimum delay is 0 from the mean clock arrival, so each register
+clocked after the mean needs the difference, the derates on both sides and the 8 ps of uncertainty on its path. The
+table counts each string of hold buffers by what drives its first buffer, traced back through buffers and inverters,
+from a scratch count on the routed database:
 
 .. list-table::
    :header-rows: 1
 
    * - source
-     - hold buffers
+     - ``route-7``
+     - ``route-9``
    * - ``l1_ret_*``, ``l1_req_ready``
      - 1,185
+     - 759
    * - ``lsu_in_*``
      - 859
+     - 574
    * - ``quad_in_*``
      - 731
+     - 538
    * - ``ring_in_*``, resets, ``scan_in``
      - 115
-   * - a flip-flop, through buffers only (727 of them on strings that end on scan inputs)
+     - 104
+   * - a flip-flop, through buffers only
      - 2,341
+     - 1,108
    * - a logic gate
      - 696
+     - 72
+   * - all
+     - 5,927
+     - 3,155
 
-Figures of run ``route-7`` (``runs/route_7.rst``), the signed-off layout, from the flow's extracted parasitics, with
+Figures of run ``route-9`` (``runs/route_9.rst``), the signed-off layout, from the flow's extracted parasitics, with
 the arrival at a pin taken midway between its early and late arrival:
 
 .. list-table::
@@ -234,20 +252,20 @@ the arrival at a pin taken midway between its early and late arrival:
      - SS
      - FF
    * - ``clk`` insertion delay at the flip-flops, least to largest (ps)
-     - 245.7 to 273.2
+     - 245.6 to 273.1
      - 141.4 to 162.1
    * - ``clk`` mean arrival at the flip-flops (ps)
-     - 258.8
+     - 258.7
      - 152.6
    * - ``clk`` skew at the flip-flops (ps)
      - 27.5
-     - 20.7
+     - 20.8
    * - SRAM clock advance over the mean, nine pins (ps)
      - 51.0 to 70.7
-     - 31.1 to 42.1
+     - 31.1 to 42.0
    * - worst hold slack at the SRAM inputs (ps)
-     - +75.8
-     - +21.3
+     - +66.5
+     - +15.2
    * - ``ring_clk`` insertion delay, skew (ps)
      - 259.5 to 264.4, 4.9
      - 149.8 to 152.2, 2.4
@@ -256,7 +274,8 @@ The tree's estimate put the nine pins at 50.3 to 70.0 ps at SS (``make check-clo
 run ``route-4-clock``, the outer banks led by 73.2 to 73.9 ps once routed against 58.2 to 58.9 ps for the inner ones:
 their 46 um wires are faster once routed than the M5 estimate makes them, and why was not traced. The register
 tree's skew after routing is 2.5 ps over the tree builder's 25 ps bound at SS. Sign-off measured 11.5 ps of skew at
-the port registers of ``clk`` at SS, against its limit of 50 ps (``runs/signoff_2.rst``).
+the port registers of ``clk`` at SS, against its limit of 50 ps, on ``route-7`` (``runs/signoff_2.rst``) and on
+``route-9`` (``runs/signoff_5.rst``).
 
 Power grid
 ----------
@@ -340,5 +359,7 @@ and below the lowest VDD strap of M8 (y = 12.2 um), so its current reaches the m
 it is a delay buffer of the SRAM clock branch at the pins of bank 2. The drop was not judged with the array moved
 against the block. A chip that cannot centre its array on the block must run ``ir`` with its own bump map.
 
-On the new outline, with the map written for it, the signed-off layout ``route-7`` drops 1.71% (12.0 mV) on VDD and
-1.77% (12.4 mV) on VSS, both in the south row below the header cache (``runs/signoff_2.rst``).
+On the new outline, with the map written for it, the signed-off layout ``route-9`` drops 1.63% (11.4 mV) on VDD, at
+the pins of SRAM bank 7, and 1.69% (11.8 mV) on VSS, at an input buffer in the south row (run ``full10``,
+``runs/signoff_5.rst``). ``route-7``, with 2,772 more hold buffers, dropped 1.71% (12.0 mV) and 1.77% (12.4 mV), both
+in the south row below the header cache (``runs/signoff_2.rst``).

@@ -65,10 +65,13 @@ Records
   faults.
 - ``signoff_4.rst``: the release runs on ``route-7``, mutant draws 4 and 5, the routed netlist proved equal to the
   RTL, and the DRC windows that the draws have covered.
-- ``handoff.rst``: the hand-off package written from ``route-7``, with its manifest.
+- ``route_9.rst``: the hold padding of the repairs before routing trimmed on the routed and extracted layout,
+  2,368 buffers fewer; the layout signed off since.
+- ``signoff_5.rst``: the whole sign-off and the release run on ``route-9``, and the project's checks on it.
+- ``handoff.rst``: the hand-off package written from ``route-9``, with its manifest.
 
-``placed.png`` is drawn by ``make picture`` from the placed DEF of ``route-7``, and ``routed.png`` by
-``make picture-routed`` from its final DEF.
+``placed.png`` is drawn by ``make picture`` from the placed DEF of ``route-7``, which ``route-9`` shares, and
+``routed.png`` by ``make picture-routed`` from the final DEF of ``route-9``.
 
 The RTL was first frozen at commit ``b39534a``, and runs ``route-1`` to ``route-4-clock`` were built from it. A second
 reading of the plan then showed that quads with no bank conflict could take four passes, against the hit latency and
