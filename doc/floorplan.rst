@@ -273,9 +273,12 @@ the arrival at a pin taken midway between its early and late arrival:
 The tree's estimate put the nine pins at 50.3 to 70.0 ps at SS (``make check-clock-tree``). On the first outline, in
 run ``route-4-clock``, the outer banks led by 73.2 to 73.9 ps once routed against 58.2 to 58.9 ps for the inner ones:
 their 46 um wires are faster once routed than the M5 estimate makes them, and why was not traced. The register
-tree's skew after routing is 2.5 ps over the tree builder's 25 ps bound at SS. Sign-off measured 11.5 ps of skew at
-the port registers of ``clk`` at SS, against its limit of 50 ps, on ``route-7`` (``runs/signoff_2.rst``) and on
-``route-9`` (``runs/signoff_5.rst``).
+tree's skew after routing is 2.5 ps over the tree builder's 25 ps bound at SS. A scratch count on the final database
+of ``route-9`` (flow SPEF, midpoint arrivals) finds two small groups at the ends: 24 output-stage registers of the
+through bus on one leaf buffer in the south row, east of the centre, arrive first (from 245.6 ps at SS), and the tag
+registers of entry 13, behind one clock gate in the north-west, last (up to 273.1 ps). Without its 20 outermost
+registers the spread is 24.0 ps. Sign-off measured 11.5 ps of skew at the port registers of ``clk`` at SS, against
+its limit of 50 ps, on ``route-7`` (``runs/signoff_2.rst``) and on ``route-9`` (``runs/signoff_5.rst``).
 
 Power grid
 ----------
