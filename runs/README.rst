@@ -67,7 +67,8 @@ Records
   RTL, and the DRC windows that the draws have covered.
 - ``route_9.rst``: the hold padding of the repairs before routing trimmed on the routed and extracted layout,
   2,368 buffers fewer; the layout signed off since.
-- ``signoff_5.rst``: the whole sign-off and the release run on ``route-9``, and the project's checks on it.
+- ``signoff_5.rst``: the whole sign-off and the release run on ``route-9``, its DRC draws, and the project's checks
+  on it.
 - ``handoff.rst``: the hand-off package written from ``route-9``, with its manifest.
 
 ``placed.png`` is drawn by ``make picture`` from the placed DEF of ``route-7``, which ``route-9`` shares, and

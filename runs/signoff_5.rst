@@ -85,6 +85,35 @@ a release and no check left out. It read the same DEF and GDS as ``full10``, and
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS txd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
+DRC windows
+-----------
+
+The DRC check of ``full10`` and ``release4`` runs the deck on the default draw of 84 of the die's 416 windows of
+10 um. After ``release4`` we ran it alone for seeds 1 to 15 on ``route-9``, two at a time, each as ``signoff run -j 8``
+or ``-j 7 signoff/txd.toml --only drc --seed N --out build/signoff_runs/drc9_seedN``, in 15 to 23 minutes a seed.
+Every draw passed its 3 items with no violation, and 39,714 to 42,720 markers in the rules that stock blocks break
+too. Placed on the 26 x 16 grid by the centre of their V1 shapes, as in ``runs/signoff_4.rst``, the default draw and
+the fifteen seeds cover 274 distinct windows, against 275 for the sixteen draws on ``route-7``. The 142 never drawn
+are 13 wholly over an SRAM, 44 partly, and 85 others, most in the south strip and along the east edge. The map has
+north at the top and west on the left (``#`` drawn, ``.`` never drawn)::
+
+    #.###############.######..
+    ..######################..
+    ..######################..
+    #########################.
+    .#####.#..#####....#.###..
+    .#####....#####....#####..
+    .#####.#..#####..#.######.
+    ######.#.####.#..#.######.
+    ######....#####..#.#####..
+    #####....######.##.#####..
+    .#####....#####....####...
+    .#####..#######.#..####...
+    .########.##.####.####.#..
+    #..#....####.###..........
+    .#...#..####.####.........
+    ...###.##.##.#####........
+
 Project checks
 --------------
 
