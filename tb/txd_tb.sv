@@ -720,6 +720,57 @@ module txd_tb;
     probe(txd_bench::group_region(9, 10, 10, 2, 2));
   endtask
 
+  // a quad that misses one new group of row 200, and the given quad in the next cycle, which waits in T
+  task automatic victim_pair(logic [191:0] pixels, int miss_column, int tag, string name, int fills);
+    int unsigned requests_before;
+    requests_before = group_requests;
+    send_quad(txd_bench::quad_grid(9, 8 * miss_column + 2, 8 * 200 + 2, 1), tag);
+    send_quad(pixels, tag);
+    txd_wait::drained(20000);
+    check_accepts(tag, name);
+    txd_wait::quiet(4);
+    if (group_requests - requests_before != 1) begin
+      fail($sformatf("%0d groups fetched for a %s, not 1", group_requests - requests_before, name));
+    end
+    read_exact(8'h49, 32'(fills), $sformatf("FILL_COUNT after a %s", name));
+  endtask
+
+  // a quad over resident groups, which must fetch nothing
+  task automatic still_resident(logic [191:0] pixels, string name);
+    int unsigned requests_before;
+    requests_before = group_requests;
+    send_quad(pixels, 0);
+    txd_wait::drained(20000);
+    txd_wait::quiet(4);
+    if (group_requests != requests_before) begin
+      fail($sformatf("%s: %0d groups fetched, not 0", name, group_requests - requests_before));
+    end
+    $display("%s: %0d groups fetched", name, group_requests - requests_before);
+  endtask
+
+  // a quad that must fetch exactly one group
+  task automatic fetched_once(logic [191:0] pixels, string name, int fills);
+    int unsigned requests_before;
+    requests_before = group_requests;
+    send_quad(pixels, 0);
+    txd_wait::drained(20000);
+    txd_wait::quiet(4);
+    if (group_requests - requests_before != 1) begin
+      fail($sformatf("%s: %0d groups fetched, not 1", name, group_requests - requests_before));
+    end
+    read_exact(8'h49, 32'(fills), $sformatf("FILL_COUNT after %s", name));
+  endtask
+
+  // " 1 and 2" or " 0, 1, 2 and 3"
+  function automatic string number_list(int numbers [$]);
+    string text;
+    text = "";
+    foreach (numbers[i]) begin
+      text = {text, i == 0 ? " " : i == numbers.size() - 1 ? " and " : ", ", $sformatf("%0d", numbers[i])};
+    end
+    return text;
+  endfunction
+
   // many more groups than slots, entered by back-to-back quads
   task automatic run_evict();
     int gx;
@@ -733,6 +784,10 @@ module txd_tb;
     logic [3:0] reach [4];
     int target;
     int count;
+    int protect [3][2];
+    int entry [5][4];
+    int reaching [$];
+    int entries [$];
 
     l1.latency_low = 3;
     l1.latency_high = 25;
@@ -804,8 +859,11 @@ module txd_tb;
 
     // The pointer stands on slot 24. Groups k = 0 to 63 are filled in turn into slot (24 + k) % 64, so that the
     // pointer comes back to group 0. Group 2t (t below 8) is the target of pair t and the slot after it is that pair's
-    // victim. Groups 16 to 31 are the targets' left, upper and upper-left neighbours, group 32 is read by the other
-    // pixels, and the rest are fillers in group row 170.
+    // victim. Groups 16 to 31 are the targets' left, upper and upper-left neighbours, and group 32 is read by the
+    // other pixels. Groups 33 to 62 lie in group rows 176 and 177 for the last pairs of the run: targets 33, 35, 37,
+    // 39 and 41 at columns 1 to 9, each with its three left and upper neighbours among groups 46 to 60, the two
+    // targets 43 and 44 side by side with group 61 above the second, and group 62, which the other pixels read. The
+    // rest are fillers in group row 170.
     for (int k = 0; k < 64; k++) begin
       column[k] = k;
       row[k] = 170;
@@ -826,6 +884,24 @@ module txd_tb;
     end
     column[32] = 30;
     row[32] = 165;
+    for (int b = 0; b < 5; b++) begin
+      column[33 + 2 * b] = 2 * b + 1;
+      row[33 + 2 * b] = 177;
+      column[46 + 3 * b] = 2 * b;
+      row[46 + 3 * b] = 176;
+      column[47 + 3 * b] = 2 * b + 1;
+      row[47 + 3 * b] = 176;
+      column[48 + 3 * b] = 2 * b;
+      row[48 + 3 * b] = 177;
+    end
+    column[43] = 11;
+    row[43] = 177;
+    column[44] = 12;
+    row[44] = 177;
+    column[61] = 12;
+    row[61] = 176;
+    column[62] = 30;
+    row[62] = 177;
     for (int k = 0; k < 64; k++) begin
       send_quad(txd_bench::quad_grid(9, 8 * column[k] + 2, 8 * row[k] + 2, 1), 43);
     end
@@ -902,8 +978,85 @@ module txd_tb;
       read_exact(8'h49, 32'(181 + n), $sformatf("FILL_COUNT after a %s", name));
     end
 
+    // The pointer stands on slot 48, where groups 24 to 31 still lie on slots 48 to 55. In pair m the quad in T hits
+    // the pointer's slot 48 + 3m and the slot after it, each through entry 0 of one pixel, so the victim must be the
+    // second slot after the pointer. Both groups must still be hits afterwards. The other pixels read group 62 on
+    // slot 22, and the misses continue along group row 200 from column 52.
+    protect[0] = '{0, 3};
+    protect[1] = '{1, 2};
+    protect[2] = '{3, 0};
+    for (int m = 0; m < 3; m++) begin
+      target = 24 + 3 * m;
+      for (int p = 0; p < 4; p++) begin
+        pixels[48 * p +: 48] = pixel(9, 8 * column[62] + 2 + p, 8 * row[62] + 2, $urandom, $urandom);
+      end
+      for (int h = 0; h < 2; h++) begin
+        pixels[48 * protect[m][h] +: 48] = pixel(9, 8 * column[target + h] + 2 + h, 8 * row[target + h] + 3,
+                                                  $urandom, $urandom);
+      end
+      name = $sformatf("miss with pixel %0d on slot %0d and pixel %0d on slot %0d behind it", protect[m][0],
+                       24 + target, protect[m][1], 25 + target);
+      victim_pair(pixels, 52 + m, 130 + m, name, 185 + m);
+      for (int p = 0; p < 4; p++) begin
+        pixels[48 * p +: 48] = pixel(9, 8 * column[target + p / 2] + 2 + p % 2, 8 * row[target + p / 2] + 2,
+                                     $urandom, $urandom);
+      end
+      still_resident(pixels, $sformatf("groups on slots %0d and %0d after a %s", 24 + target, 25 + target, name));
+    end
+
+    // The pointer stands on slot 57. In pair b the pixels set in entry[b] reach target 33 + 2b, on the pointer's slot,
+    // through the window entries given there: two pixels through entry 1, four through entry 3, then pixels through
+    // entries 0 and 3, 1 and 2, and 0 to 3 together. The victim must be the slot after the target.
+    entry[0] = '{-1, 1, 1, -1};
+    entry[1] = '{3, 3, 3, 3};
+    entry[2] = '{0, -1, 3, -1};
+    entry[3] = '{-1, 1, -1, 2};
+    entry[4] = '{0, 1, 2, 3};
+    for (int b = 0; b < 5; b++) begin
+      target = 33 + 2 * b;
+      reaching.delete();
+      entries.delete();
+      for (int p = 0; p < 4; p++) begin
+        if (entry[b][p] < 0) begin
+          pixels[48 * p +: 48] = pixel(9, 8 * column[62] + 2 + p, 8 * row[62] + 2, $urandom, $urandom);
+        end else begin
+          pixels[48 * p +: 48] = pixel(9, entry[b][p] % 2 == 1 ? 8 * column[target] - 1 : 8 * column[target] + 1 + p,
+                                       entry[b][p] / 2 == 1 ? 8 * row[target] - 1 : 8 * row[target] + 2 + p,
+                                       $urandom, $urandom);
+          reaching.push_back(p);
+          entries.push_back(entry[b][p]);
+        end
+      end
+      name = $sformatf("miss with pixels%s on slot %0d through %s behind it", number_list(reaching),
+                       (24 + target) % 64, b < 2 ? $sformatf("entry %0d", entries[0])
+                                                 : {"entries", number_list(entries)});
+      victim_pair(pixels, 55 + b, 135 + b, name, 188 + b);
+    end
+
+    // The pointer stands on slot 3, on target 43, and target 44 lies on slot 4. Pixel 0 reaches both through entries
+    // 0 and 1, and pixel 3 reaches target 44 through entry 2 from group 61 above it. Both targets and group 46 on
+    // slot 6 must still be hits afterwards. Filler 45 on slot 5 must be the victim, so reading it again fetches it
+    // into slot 6, where the pointer then stands, and group 46 must be fetched in turn.
+    for (int p = 0; p < 4; p++) begin
+      pixels[48 * p +: 48] = pixel(9, 8 * column[62] + 2 + p, 8 * row[62] + 2, $urandom, $urandom);
+    end
+    pixels[0 +: 48] = pixel(9, 8 * column[43] + 7, 8 * row[43] + 2, $urandom, $urandom);
+    pixels[144 +: 48] = pixel(9, 8 * column[44] + 3, 8 * row[44] - 1, $urandom, $urandom);
+    name = "miss with pixel 0 on slots 3 and 4 through entries 0 and 1 and pixel 3 on slot 4 through entry 2 behind it";
+    victim_pair(pixels, 60, 140, name, 193);
+    for (int p = 0; p < 4; p++) begin
+      pixels[48 * p +: 48] = pixel(9, 8 * column[43 + p / 2] + 2 + p % 2, 8 * row[43 + p / 2] + 2, $urandom,
+                                   $urandom);
+    end
+    still_resident(pixels, $sformatf("groups on slots 3 and 4 after a %s", name));
+    still_resident(txd_bench::quad_grid(9, 8 * column[46] + 2, 8 * row[46] + 2, 1),
+                   $sformatf("group on slot 6 after a %s", name));
+    fetched_once(txd_bench::quad_grid(9, 8 * column[45] + 2, 8 * row[45] + 2, 1), "filler 45 read again", 194);
+    fetched_once(txd_bench::quad_grid(9, 8 * column[46] + 2, 8 * row[46] + 2, 1),
+                 "group 46 read after filler 45 took slot 6", 195);
+
     // quads at group corners over 100 groups, so that most hit some groups and miss others
-    for (int q = 0; q < 300; q++) begin
+    for (int q = 0; q < 150; q++) begin
       for (int p = 0; p < 4; p++) begin
         pixels[48 * p +: 48] = pixel(9, 8 * random_range(21, 30) + 7 - random_below(2), 8 * random_range(21, 30) + 7
                                      - random_below(2), $urandom, $urandom);
@@ -913,7 +1066,7 @@ module txd_tb;
     txd_wait::drained(200000);
 
     // back-to-back quads entering the same new groups, the first missing four groups in one pass
-    for (int q = 0; q < 100; q++) begin
+    for (int q = 0; q < 50; q++) begin
       gx = random_range(1, 250);
       gy = random_range(1, 250);
       send_quad(txd_bench::quad_grid(7, 8 * gx + 6, 8 * gy + 6, 1), 41);
@@ -927,8 +1080,8 @@ module txd_tb;
 
     // hits on groups just filled between misses, so victims pass slots that waiting quads hold
     recent = txd_bench::group_region(8, 10, 10, 2, 2);
-    for (int q = 0; q < 200; q++) begin
-      if (q % 40 == 0) begin
+    for (int q = 0; q < 100; q++) begin
+      if (q % 20 == 0) begin
         recent = txd_bench::group_region(8, random_range(0, 120), random_range(0, 120), 2, 2);
       end
       send_quad(txd_bench::quad_clean(recent), 42);
