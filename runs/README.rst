@@ -70,6 +70,8 @@ Records
 - ``signoff_5.rst``: the whole sign-off and the release run on ``route-9``, its DRC draws, and the project's checks
   on it.
 - ``handoff.rst``: the hand-off package written from ``route-9``, with its manifest.
+- ``signoff_6.rst``: ``make signoff`` and the release run in a clean checkout of the bench with the new victim
+  pairs, on ``route-9`` rebuilt bit for bit.
 
 ``placed.png`` is drawn by ``make picture`` from the placed DEF of ``route-7``, which ``route-9`` shares, and
 ``routed.png`` by ``make picture-routed`` from the final DEF of ``route-9``.
