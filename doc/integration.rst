@@ -49,6 +49,32 @@ Clocks and resets
 - The L1's port for this block must be reset with ``rst_n``: while it is low the L1 drops its outstanding requests,
   the beats it still owes and its credit count, and ignores ``l1_ret_credit``.
 
+Timing margins
+--------------
+
+The release run ``release5`` on ``route-9`` (``runs/signoff_6.rst``) gives these margins, each the worst over the
+three modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - corner
+     - slack
+   * - inside the block, setup (crossbar tap to horizontal filter step)
+     - SS
+     - +22.8 ps
+   * - input port to register, hold (``lsu_in_data`` to the through bus's first stage)
+     - FF
+     - +6.5 ps
+   * - register to register, hold
+     - FF
+     - +9.2 ps
+
+A top that times the block flat, with ``txd.v`` and ``txd.spef``, can see hold inside the block a few picoseconds
+worse than the block's own run does, because the slew and variation of its clock at ``clk`` differ from those of the
+block's run. It should judge hold there flat.
+
 Through bus
 -----------
 
