@@ -720,20 +720,31 @@ module txd_tb;
     probe(txd_bench::group_region(9, 10, 10, 2, 2));
   endtask
 
-  // a quad that misses one new group of row 200, and the given quad in the next cycle, which waits in T
-  task automatic victim_pair(logic [191:0] pixels, int miss_column, int tag, string name, int fills);
+  // a quad that misses, and the given quad in the next cycle, which waits in T
+  task automatic miss_pair(logic [191:0] first, logic [191:0] second, int tag, string name, int groups, int fills);
     int unsigned requests_before;
     requests_before = group_requests;
-    send_quad(txd_bench::quad_grid(9, 8 * miss_column + 2, 8 * 200 + 2, 1), tag);
-    send_quad(pixels, tag);
+    send_quad(first, tag);
+    send_quad(second, tag);
     txd_wait::drained(20000);
     check_accepts(tag, name);
     txd_wait::quiet(4);
-    if (group_requests - requests_before != 1) begin
-      fail($sformatf("%0d groups fetched for a %s, not 1", group_requests - requests_before, name));
+    if (group_requests - requests_before != groups) begin
+      fail($sformatf("%0d groups fetched for a %s, not %0d", group_requests - requests_before, name, groups));
     end
     read_exact(8'h49, 32'(fills), $sformatf("FILL_COUNT after a %s", name));
   endtask
+
+  // a quad that misses one new group of row 200, and the given quad in the next cycle
+  task automatic victim_pair(logic [191:0] pixels, int miss_column, int tag, string name, int fills);
+    miss_pair(txd_bench::quad_grid(9, 8 * miss_column + 2, 8 * 200 + 2, 1), pixels, tag, name, 1, fills);
+  endtask
+
+  // a pixel of surface 9 that reaches group (column, row) through window entry w, moved along the group by offset
+  function automatic logic [47:0] through_entry(int column, int row, int w, int offset);
+    return pixel(9, w % 2 == 1 ? 8 * column - 1 : 8 * column + 1 + offset,
+                 w / 2 == 1 ? 8 * row - 1 : 8 * row + 2 + offset, $urandom, $urandom);
+  endfunction
 
   // a quad over resident groups, which must fetch nothing
   task automatic still_resident(logic [191:0] pixels, string name);
@@ -788,6 +799,8 @@ module txd_tb;
     int entry [5][4];
     int reaching [$];
     int entries [$];
+    logic [191:0] first;
+    int near;
 
     l1.latency_low = 3;
     l1.latency_high = 25;
@@ -1054,6 +1067,149 @@ module txd_tb;
     fetched_once(txd_bench::quad_grid(9, 8 * column[45] + 2, 8 * row[45] + 2, 1), "filler 45 read again", 194);
     fetched_once(txd_bench::quad_grid(9, 8 * column[46] + 2, 8 * row[46] + 2, 1),
                  "group 46 read after filler 45 took slot 6", 195);
+
+    // The pointer stands on slot 8. Groups k = 0 to 63 are filled in turn into slot (8 + k) % 64, so that the
+    // pointer comes back to group 0. Groups 0 to 21 lie on the slots that the next pairs test, and hold their
+    // targets and their victims. Groups 22 to 41 and 43 to 45 lie in the same windows as the targets, far from the
+    // pointer, group 42 is read by the other pixels, and the rest are fillers in group row 185. The misses are new
+    // groups in group row 202.
+    for (int k = 0; k < 64; k++) begin
+      column[k] = k;
+      row[k] = 185;
+    end
+    column[0] = 2;   row[0] = 180;
+    column[2] = 4;   row[2] = 182;
+    column[4] = 8;   row[4] = 181;
+    column[6] = 11;  row[6] = 181;
+    column[7] = 12;  row[7] = 181;
+    column[9] = 14;  row[9] = 181;
+    column[10] = 15; row[10] = 181;
+    column[11] = 16; row[11] = 181;
+    column[13] = 19; row[13] = 181;
+    column[14] = 21; row[14] = 181;
+    column[16] = 27; row[16] = 181;
+    column[17] = 24; row[17] = 181;
+    column[20] = 30; row[20] = 181;
+    column[22] = 0;  row[22] = 180;
+    column[23] = 1;  row[23] = 180;
+    column[24] = 4;  row[24] = 180;
+    column[25] = 4;  row[25] = 181;
+    column[26] = 6;  row[26] = 180;
+    column[27] = 7;  row[27] = 180;
+    column[28] = 8;  row[28] = 180;
+    column[29] = 6;  row[29] = 181;
+    column[30] = 7;  row[30] = 181;
+    column[31] = 10; row[31] = 180;
+    column[32] = 11; row[32] = 180;
+    column[33] = 12; row[33] = 180;
+    column[34] = 10; row[34] = 181;
+    column[35] = 14; row[35] = 180;
+    column[36] = 15; row[36] = 180;
+    column[37] = 18; row[37] = 181;
+    column[38] = 23; row[38] = 180;
+    column[39] = 24; row[39] = 180;
+    column[40] = 23; row[40] = 181;
+    column[41] = 26; row[41] = 180;
+    column[42] = 30; row[42] = 183;
+    column[43] = 20; row[43] = 181;
+    column[44] = 27; row[44] = 180;
+    column[45] = 26; row[45] = 181;
+    for (int k = 0; k < 64; k++) begin
+      send_quad(txd_bench::quad_grid(9, 8 * column[k] + 2, 8 * row[k] + 2, 1), 43);
+    end
+    txd_wait::drained(20000);
+    txd_wait::quiet(4);
+    read_exact(8'h49, 32'd259, "FILL_COUNT after 64 fills from slot 8");
+
+    // In pair e, for e = 1 to 3, pixels 1 to 3 reach group 2e - 2 on the pointer's slot through entry e, and pixel
+    // 0 reaches a neighbour of it on another slot through entry e as well. The slot is kept by pixels that are not
+    // the lowest one to hit on the entry. The victim must be the slot after the target.
+    for (int e = 1; e < 4; e++) begin
+      target = 2 * (e - 1);
+      near = e == 1 ? 23 : e == 2 ? 25 : 30;
+      pixels[0 +: 48] = through_entry(column[near], row[near], e, 0);
+      for (int p = 1; p < 4; p++) begin
+        pixels[48 * p +: 48] = through_entry(column[target], row[target], e, p);
+      end
+      name = $sformatf("miss with pixels 1, 2 and 3 on slot %0d and pixel 0 on slot %0d through entry %0d behind it",
+                       8 + target, 8 + near, e);
+      miss_pair(txd_bench::quad_grid(9, 8 * (e - 1) + 2, 8 * 202 + 2, 1), pixels, 150 + e, name, 1, 259 + e);
+    end
+
+    // On slot 14, pixel 3 reaches group 6 through entry 2 and group 7 on the slot after it through entry 3. Pixel 0
+    // reaches group 6 through entry 3, so it is the lowest pixel to hit on that entry, and only pixel 3 keeps slot
+    // 15. The victim must be slot 16, and both groups must still be hits afterwards.
+    for (int p = 0; p < 4; p++) begin
+      pixels[48 * p +: 48] = through_entry(column[42], row[42], 0, p);
+    end
+    pixels[0 +: 48] = through_entry(column[6], row[6], 3, 0);
+    pixels[144 +: 48] = through_entry(column[7], row[7], 3, 0);
+    name = "miss with pixel 0 on slot 14 through entry 3 and pixel 3 on slots 14 and 15 through entries 2 and 3 behind it";
+    miss_pair(txd_bench::quad_grid(9, 8 * 3 + 2, 8 * 202 + 2, 1), pixels, 154, name, 1, 263);
+    for (int p = 0; p < 4; p++) begin
+      pixels[48 * p +: 48] = through_entry(column[6 + p / 2], row[6 + p / 2], 0, p % 2);
+    end
+    still_resident(pixels, $sformatf("groups on slots 14 and 15 after a %s", name));
+
+    // The quad in T keeps slots 17 to 19 in a row: pixel 2 reaches groups 9 and 10 through entries 2 and 3, and
+    // pixel 1 reaches groups 10 and 11 through entries 0 and 1. The victim must be slot 20.
+    for (int p = 0; p < 4; p++) begin
+      pixels[48 * p +: 48] = through_entry(column[42], row[42], 0, p);
+    end
+    pixels[48 +: 48] = through_entry(column[11], row[11], 1, 1);
+    pixels[96 +: 48] = through_entry(column[10], row[10], 3, 0);
+    name = "miss with pixel 2 on slots 17 and 18 and pixel 1 on slots 18 and 19 behind it";
+    miss_pair(txd_bench::quad_grid(9, 8 * 4 + 2, 8 * 202 + 2, 1), pixels, 155, name, 1, 264);
+    for (int p = 0; p < 4; p++) begin
+      pixels[48 * p +: 48] = through_entry(column[9 + p % 3], row[9 + p % 3], 0, p / 3);
+    end
+    still_resident(pixels, $sformatf("groups on slots 17, 18 and 19 after a %s", name));
+
+    // The quads in S and T keep neighbouring slots through the same pixel and entry. First pixel 3 of the quad
+    // that misses reaches group 13 on the pointer's slot 21 through entry 1, and pixel 3 of the quad in T reaches
+    // group 14 on slot 22 the same way. Then pixel 0 of the quad in T reaches group 16 on the pointer's slot 24
+    // through entry 3, and pixel 0 of the quad that misses reaches group 17 on slot 25 the same way. The victims
+    // must be slots 23 and 26, and the kept groups must still be hits afterwards.
+    first = txd_bench::quad_grid(9, 8 * 5 + 2, 8 * 202 + 2, 1);
+    first[144 +: 48] = through_entry(column[13], row[13], 1, 3);
+    for (int p = 0; p < 4; p++) begin
+      pixels[48 * p +: 48] = through_entry(column[42], row[42], 0, p);
+    end
+    pixels[144 +: 48] = through_entry(column[14], row[14], 1, 3);
+    name = "miss that keeps slot 21 through pixel 3 and entry 1 with the same on slot 22 behind it";
+    miss_pair(first, pixels, 156, name, 1, 265);
+    for (int p = 0; p < 4; p++) begin
+      pixels[48 * p +: 48] = through_entry(column[13 + p / 2], row[13 + p / 2], 0, p % 2);
+    end
+    still_resident(pixels, $sformatf("groups on slots 21 and 22 after a %s", name));
+
+    first = txd_bench::quad_grid(9, 8 * 6 + 2, 8 * 202 + 2, 1);
+    first[0 +: 48] = through_entry(column[17], row[17], 3, 0);
+    for (int p = 0; p < 4; p++) begin
+      pixels[48 * p +: 48] = through_entry(column[42], row[42], 0, p);
+    end
+    pixels[0 +: 48] = through_entry(column[16], row[16], 3, 0);
+    name = "miss that keeps slot 25 through pixel 0 and entry 3 with the same on slot 24 behind it";
+    miss_pair(first, pixels, 157, name, 1, 266);
+    for (int p = 0; p < 4; p++) begin
+      pixels[48 * p +: 48] = through_entry(column[16 + p / 2], row[16 + p / 2], 0, p % 2);
+    end
+    still_resident(pixels, $sformatf("groups on slots 24 and 25 after a %s", name));
+
+    // A quad that misses two groups, one for pixels 0 and 1 and one for pixels 2 and 3, with pixel 1 of the quad in
+    // T on group 20, on slot 28. The first fill takes slot 27. The second pick comes in the cycle in which the first
+    // fill sets its valid bit, and the next one while T looks up again, and it must still skip slot 28 and take 29.
+    first = txd_bench::quad_grid(9, 8 * 7 + 2, 8 * 202 + 2, 1);
+    pixels = txd_bench::quad_grid(9, 8 * 8 + 2, 8 * 202 + 2, 1);
+    first[96 +: 96] = pixels[96 +: 96];
+    for (int p = 0; p < 4; p++) begin
+      pixels[48 * p +: 48] = through_entry(column[42], row[42], 0, p);
+    end
+    pixels[48 +: 48] = through_entry(column[20], row[20], 0, 1);
+    name = "miss of two groups with pixel 1 on slot 28 behind it";
+    miss_pair(first, pixels, 158, name, 2, 268);
+    still_resident(txd_bench::quad_grid(9, 8 * column[20] + 2, 8 * row[20] + 2, 1),
+                   $sformatf("group on slot 28 after a %s", name));
 
     // quads at group corners over 100 groups, so that most hit some groups and miss others
     for (int q = 0; q < 150; q++) begin
