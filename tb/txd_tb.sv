@@ -515,6 +515,8 @@ module txd_tb;
     int errors_before;
     int unsigned requests_before;
     logic [191:0] pixels;
+    int reads [$];   // 4k + w for group k of the block through window entry w
+    int read;
 
     errors_before = errors;
     quads_total = 0;
@@ -554,6 +556,36 @@ module txd_tb;
           fail($sformatf("%0d groups and header lines fetched while %0d resident groups of block %0d were read through entry %0d",
                          group_requests + header_requests - requests_before, quads_sent, block, w));
         end
+      end
+
+      // The same reads again with each pixel on its own groups. Pixel p takes the reads in turn from a quarter of
+      // the list further on, so the pixels of a quad read groups at least 14 apart, whose windows share no group,
+      // and every pixel reads every slot through every entry.
+      reads.delete();
+      for (int k = 0; k < 64; k++) begin
+        for (int w = 0; w < 4; w++) begin
+          if ((block == 0 ? k % 8 : 7 - k % 8) >= w % 2 && (block == 0 ? k / 8 : 7 - k / 8) >= w / 2) begin
+            reads.push_back(4 * k + w);
+          end
+        end
+      end
+      requests_before = group_requests + header_requests;
+      foreach (reads[i]) begin
+        for (int p = 0; p < 4; p++) begin
+          read = reads[(i + p * reads.size() / 4) % reads.size()];
+          gx = block == 0 ? 8 + read / 4 % 8 : 47 - read / 4 % 8;
+          gy = block == 0 ? 8 + read / 32 : 47 - read / 32;
+          u = read % 2 == 1 ? 8 * gx - 1 : 8 * gx + 3;
+          v = read % 4 / 2 == 1 ? 8 * gy - 1 : 8 * gy + 3;
+          pixels[48 * p +: 48] = pixel(6, u, v, $urandom, $urandom);
+        end
+        send_quad(pixels, 16);
+      end
+      quads_total += reads.size();
+      txd_wait::quiet(4);
+      if (group_requests + header_requests != requests_before) begin
+        fail($sformatf("%0d groups and header lines fetched while block %0d was read in %0d quads with each pixel on its own groups",
+                       group_requests + header_requests - requests_before, block, reads.size()));
       end
     end
     $display("slot entries: %0d quads read 64 slots through every window entry, %0d mismatches", quads_total,
