@@ -1102,9 +1102,9 @@ module txd_tb;
 
     // The pointer stands on slot 8. Groups k = 0 to 63 are filled in turn into slot (8 + k) % 64, so that the
     // pointer comes back to group 0. Groups 0 to 21 lie on the slots that the next pairs test, and hold their
-    // targets and their victims. Groups 22 to 41 and 43 to 45 lie in the same windows as the targets, far from the
-    // pointer, group 42 is read by the other pixels, and the rest are fillers in group row 185. The misses are new
-    // groups in group row 202.
+    // targets and their victims. Group 42 is read by the other pixels, and the rest of groups 22 to 48 lie in the
+    // windows of the pixels that reach the targets or group 42, far from the pointer. The others are fillers in
+    // group row 185. The misses are new groups in group row 202.
     for (int k = 0; k < 64; k++) begin
       column[k] = k;
       row[k] = 185;
@@ -1146,6 +1146,9 @@ module txd_tb;
     column[43] = 20; row[43] = 181;
     column[44] = 27; row[44] = 180;
     column[45] = 26; row[45] = 181;
+    column[46] = 29; row[46] = 182;
+    column[47] = 30; row[47] = 182;
+    column[48] = 29; row[48] = 183;
     for (int k = 0; k < 64; k++) begin
       send_quad(txd_bench::quad_grid(9, 8 * column[k] + 2, 8 * row[k] + 2, 1), 43);
     end
@@ -1168,15 +1171,15 @@ module txd_tb;
       miss_pair(txd_bench::quad_grid(9, 8 * (e - 1) + 2, 8 * 202 + 2, 1), pixels, 150 + e, name, 1, 259 + e);
     end
 
-    // On slot 14, pixel 3 reaches group 6 through entry 2 and group 7 on the slot after it through entry 3. Pixel 0
-    // reaches group 6 through entry 3, so it is the lowest pixel to hit on that entry, and only pixel 3 keeps slot
+    // On slot 14, pixel 0 reaches group 6 through entry 2 and group 7 on the slot after it through entry 3. Pixel 3
+    // reaches group 6 through entry 3, so it is the highest pixel to hit on that entry, and only pixel 0 keeps slot
     // 15. The victim must be slot 16, and both groups must still be hits afterwards.
     for (int p = 0; p < 4; p++) begin
       pixels[48 * p +: 48] = through_entry(column[42], row[42], 0, p);
     end
-    pixels[0 +: 48] = through_entry(column[6], row[6], 3, 0);
-    pixels[144 +: 48] = through_entry(column[7], row[7], 3, 0);
-    name = "miss with pixel 0 on slot 14 through entry 3 and pixel 3 on slots 14 and 15 through entries 2 and 3 behind it";
+    pixels[0 +: 48] = through_entry(column[7], row[7], 3, 0);
+    pixels[144 +: 48] = through_entry(column[6], row[6], 3, 0);
+    name = "miss with pixel 0 on slots 14 and 15 through entries 2 and 3 and pixel 3 on slot 14 through entry 3 behind it";
     miss_pair(txd_bench::quad_grid(9, 8 * 3 + 2, 8 * 202 + 2, 1), pixels, 154, name, 1, 263);
     for (int p = 0; p < 4; p++) begin
       pixels[48 * p +: 48] = through_entry(column[6 + p / 2], row[6 + p / 2], 0, p % 2);
@@ -1184,10 +1187,10 @@ module txd_tb;
     still_resident(pixels, $sformatf("groups on slots 14 and 15 after a %s", name));
 
     // The quad in T keeps slots 17 to 19 in a row: pixel 2 reaches groups 9 and 10 through entries 2 and 3, and
-    // pixel 1 reaches groups 10 and 11 through entries 0 and 1. The victim must be slot 20.
-    for (int p = 0; p < 4; p++) begin
-      pixels[48 * p +: 48] = through_entry(column[42], row[42], 0, p);
-    end
+    // pixel 1 reaches groups 10 and 11 through entries 0 and 1. Pixels 0 and 3 read group 42 through entry 3, so
+    // they are the lowest and the highest pixels to hit on entries 1 to 3. The victim must be slot 20.
+    pixels[0 +: 48] = through_entry(column[42], row[42], 3, 0);
+    pixels[144 +: 48] = through_entry(column[42], row[42], 3, 0);
     pixels[48 +: 48] = through_entry(column[11], row[11], 1, 1);
     pixels[96 +: 48] = through_entry(column[10], row[10], 3, 0);
     name = "miss with pixel 2 on slots 17 and 18 and pixel 1 on slots 18 and 19 behind it";
