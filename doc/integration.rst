@@ -52,7 +52,7 @@ Clocks and resets
 Timing margins
 --------------
 
-The release run ``release5`` on ``route-9`` (``runs/signoff_6.rst``) gives these margins, each the worst over the
+The release run ``release6`` on ``route-9`` (``runs/signoff_7.rst``) gives these margins, each the worst over the
 three modes:
 
 .. list-table::

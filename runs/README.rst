@@ -72,6 +72,8 @@ Records
 - ``handoff.rst``: the hand-off package written from ``route-9``, with its manifest.
 - ``signoff_6.rst``: ``make signoff`` and the release run in a clean checkout of the bench with the new victim
   pairs, on ``route-9`` rebuilt bit for bit.
+- ``signoff_7.rst``: the release run on ``route-9`` with the victim pairs from slot 8 and their four faults, and the
+  hand-off package written again from it.
 
 ``placed.png`` is drawn by ``make picture`` from the placed DEF of ``route-7``, which ``route-9`` shares, and
 ``routed.png`` by ``make picture-routed`` from the final DEF of ``route-9``.
