@@ -814,6 +814,43 @@ module txd_tb;
     return text;
   endfunction
 
+  // groups of surface 9 that the last 64 fills of run_evict put on each slot
+  int block_column [64];
+  int block_row [64];
+
+  // After a miss whose last victim was slot v, the pointer must stand on v + 1. The groups on v + 1, v + 2 and the
+  // kept slots must still be hits. Reading the group that held v must then fetch it into v + 1, so reading the group
+  // that held v + 1 must fetch that one too.
+  task automatic victim_position(int v, int kept [$], string name, inout int fills);
+    logic [191:0] pixels;
+    int reads [$];
+    int part [$];
+    int slot;
+
+    reads = {(v + 1) % 64, (v + 2) % 64};
+    foreach (kept[i]) begin
+      reads.push_back(kept[i]);
+    end
+    while (reads.size() > 0) begin
+      part.delete();
+      for (int p = 0; p < 4 && reads.size() > 0; p++) begin
+        part.push_back(reads.pop_front());
+      end
+      for (int p = 0; p < 4; p++) begin
+        slot = part[p < part.size() ? p : part.size() - 1];
+        pixels[48 * p +: 48] = through_entry(block_column[slot], block_row[slot], 0, p);
+      end
+      still_resident(pixels, $sformatf("groups on slots%s after a %s", number_list(part), name));
+    end
+
+    for (int h = 0; h < 2; h++) begin
+      slot = (v + h) % 64;
+      fills++;
+      fetched_once(txd_bench::quad_grid(9, 8 * block_column[slot] + 2, 8 * block_row[slot] + 2, 1),
+                   $sformatf("group that held slot %0d read again after a %s", slot, name), fills);
+    end
+  endtask
+
   // many more groups than slots, entered by back-to-back quads
   task automatic run_evict();
     int gx;
@@ -833,6 +870,9 @@ module txd_tb;
     int entries [$];
     logic [191:0] first;
     int near;
+    int slots [$];
+    int fills;
+    int fresh;
 
     l1.latency_low = 3;
     l1.latency_high = 25;
@@ -1245,6 +1285,156 @@ module txd_tb;
     miss_pair(first, pixels, 158, name, 2, 268);
     still_resident(txd_bench::quad_grid(9, 8 * column[20] + 2, 8 * row[20] + 2, 1),
                    $sformatf("group on slot 28 after a %s", name));
+
+    // The pointer stands on slot 30. Groups fill the slots in turn from there, so that it comes back to slot 30,
+    // and the next pairs each end with victim_position, which pins the pointer down after the pair. Most slots hold
+    // fillers in group row 219. Slots 34 to 37 hold the window of one texel (columns 20 and 21, rows 210 and 211).
+    // The targets of entry 1 (slots 42, 49, 58 and 1) lie in a row from column 40 of group row 215, each with the
+    // one before as its left neighbour, and column 39 on slot 21. The targets of entry 2 (slots 43, 48 and 59) lie
+    // in a column from group row 211 of column 50, each with the one before as its upper neighbour, and row 210 on
+    // slot 22. The targets of entry 3 (slots 44, 53 and 8) lie in group row 213 from column 30, with row 212 of
+    // columns 29 to 32 on slots 13, 14, 16 and 17, and column 29 of row 213 on slot 15. The misses are new groups
+    // in group row 204.
+    for (int s = 0; s < 64; s++) begin
+      block_column[s] = s;
+      block_row[s] = 219;
+    end
+    for (int i = 0; i < 4; i++) begin
+      block_column[34 + i] = 20 + i % 2;
+      block_row[34 + i] = 210 + i / 2;
+    end
+    slots = {21, 42, 49, 58, 1};
+    foreach (slots[i]) begin
+      block_column[slots[i]] = 39 + i;
+      block_row[slots[i]] = 215;
+    end
+    slots = {22, 43, 48, 59};
+    foreach (slots[i]) begin
+      block_column[slots[i]] = 50;
+      block_row[slots[i]] = 210 + i;
+    end
+    slots = {13, 14, 16, 17, 15, 44, 53, 8};
+    foreach (slots[i]) begin
+      block_column[slots[i]] = i < 4 ? 29 + i : 29 + i - 4;
+      block_row[slots[i]] = i < 4 ? 212 : 213;
+    end
+    for (int k = 0; k < 64; k++) begin
+      send_quad(txd_bench::quad_grid(9, 8 * block_column[(30 + k) % 64] + 2, 8 * block_row[(30 + k) % 64] + 2, 1),
+                43);
+    end
+    txd_wait::drained(20000);
+    txd_wait::quiet(4);
+    fills = 332;
+    read_exact(8'h49, 32'(fills), "FILL_COUNT after 64 fills from slot 30");
+    fresh = 0;
+
+    // A slot test that drops bit 5 of the slot number also skips the free slot 32 away from a kept one. Pixel 3 of
+    // the quad that misses reads slot 63, opposite the victim 31, while pixel 1 of the quad in T keeps the pointer's
+    // slot 30 and the others read slot 20.
+    first = txd_bench::quad_grid(9, 8 * fresh + 2, 8 * 204 + 2, 1);
+    first[144 +: 48] = through_entry(block_column[63], block_row[63], 0, 3);
+    for (int p = 0; p < 4; p++) begin
+      pixels[48 * p +: 48] = through_entry(block_column[20], block_row[20], 0, p);
+    end
+    pixels[48 +: 48] = through_entry(block_column[30], block_row[30], 0, 1);
+    name = "miss that reads slot 63 with pixel 1 on slot 30 behind it";
+    fills++;
+    miss_pair(first, pixels, 160, name, 1, fills);
+    fresh++;
+    victim_position(31, {30, 63}, name, fills);
+
+    // Pixel 2 of the quad in T keeps slots 34 to 37 through its four window entries, and the others read slot 6,
+    // opposite the victim 38.
+    for (int p = 0; p < 4; p++) begin
+      pixels[48 * p +: 48] = through_entry(block_column[6], block_row[6], 0, p);
+    end
+    pixels[96 +: 48] = pixel(9, 8 * 20 + 7, 8 * 210 + 7, $urandom, $urandom);
+    name = "miss with pixel 2 on slots 34 to 37 through entries 0 to 3 behind it";
+    fills++;
+    miss_pair(txd_bench::quad_grid(9, 8 * fresh + 2, 8 * 204 + 2, 1), pixels, 161, name, 1, fills);
+    fresh++;
+    victim_position(38, {34, 35, 36, 37, 6}, name, fills);
+
+    // Pixels 3, 0, 2 and 1 of the quad in T keep slots 41 to 44 through entries 0, 1, 2 and 3 in turn.
+    pixels[144 +: 48] = through_entry(block_column[41], block_row[41], 0, 0);
+    pixels[0 +: 48] = through_entry(block_column[42], block_row[42], 1, 0);
+    pixels[96 +: 48] = through_entry(block_column[43], block_row[43], 2, 0);
+    pixels[48 +: 48] = through_entry(block_column[44], block_row[44], 3, 0);
+    name = "miss with pixels 3, 0, 2 and 1 on slots 41 to 44 through entries 0 to 3 behind it";
+    fills++;
+    miss_pair(txd_bench::quad_grid(9, 8 * fresh + 2, 8 * 204 + 2, 1), pixels, 162, name, 1, fills);
+    fresh++;
+    victim_position(45, {41, 42, 43, 44}, name, fills);
+
+    // The quads in S and T keep neighbouring slots through different pixels and entries: pixel 1 of the quad that
+    // misses keeps slot 48 through entry 2 and pixel 2 of the quad in T keeps slot 49 through entry 1, then pixel 0
+    // of the quad in T keeps slot 53 through entry 3 and pixel 3 of the quad that misses keeps slot 54 through
+    // entry 0, then pixel 2 of each keeps slots 58 and 59 through entries 1 and 2. The other pixels of the quad in
+    // T read slots 18, 20 and 28, the first and last opposite the victims 50 and 60.
+    first = txd_bench::quad_grid(9, 8 * fresh + 2, 8 * 204 + 2, 1);
+    first[48 +: 48] = through_entry(block_column[48], block_row[48], 2, 0);
+    for (int p = 0; p < 4; p++) begin
+      pixels[48 * p +: 48] = through_entry(block_column[18], block_row[18], 0, p);
+    end
+    pixels[96 +: 48] = through_entry(block_column[49], block_row[49], 1, 0);
+    name = "miss that keeps slot 48 through pixel 1 and entry 2 with pixel 2 on slot 49 through entry 1 behind it";
+    fills++;
+    miss_pair(first, pixels, 163, name, 1, fills);
+    fresh++;
+    victim_position(50, {48, 49}, name, fills);
+
+    first = txd_bench::quad_grid(9, 8 * fresh + 2, 8 * 204 + 2, 1);
+    first[144 +: 48] = through_entry(block_column[54], block_row[54], 0, 3);
+    for (int p = 0; p < 4; p++) begin
+      pixels[48 * p +: 48] = through_entry(block_column[20], block_row[20], 0, p);
+    end
+    pixels[0 +: 48] = through_entry(block_column[53], block_row[53], 3, 0);
+    name = "miss that keeps slot 54 through pixel 3 and entry 0 with pixel 0 on slot 53 through entry 3 behind it";
+    fills++;
+    miss_pair(first, pixels, 164, name, 1, fills);
+    fresh++;
+    victim_position(55, {53, 54}, name, fills);
+
+    first = txd_bench::quad_grid(9, 8 * fresh + 2, 8 * 204 + 2, 1);
+    first[96 +: 48] = through_entry(block_column[58], block_row[58], 1, 0);
+    for (int p = 0; p < 4; p++) begin
+      pixels[48 * p +: 48] = through_entry(block_column[28], block_row[28], 0, p);
+    end
+    pixels[96 +: 48] = through_entry(block_column[59], block_row[59], 2, 0);
+    name = "miss that keeps slot 58 through pixel 2 and entry 1 with the same pixel on slot 59 through entry 2 behind it";
+    fills++;
+    miss_pair(first, pixels, 165, name, 1, fills);
+    fresh++;
+    victim_position(60, {58, 59}, name, fills);
+
+    // A quad that misses three groups (pixel 0, pixel 1, then pixels 2 and 3) with pixel 3 of the quad in T on slot
+    // 1 through entry 1, so that the third pick meets the kept slot: the fills take slots 63, 0 and 2. The other
+    // pixels of the quad in T read slot 34, opposite slot 2.
+    first = txd_bench::quad_grid(9, 8 * (fresh + 2) + 2, 8 * 204 + 2, 1);
+    first[0 +: 48] = through_entry(fresh, 204, 0, 0);
+    first[48 +: 48] = through_entry(fresh + 1, 204, 0, 1);
+    for (int p = 0; p < 4; p++) begin
+      pixels[48 * p +: 48] = through_entry(block_column[34], block_row[34], 0, p);
+    end
+    pixels[144 +: 48] = through_entry(block_column[1], block_row[1], 1, 0);
+    name = "miss of three groups with pixel 3 on slot 1 behind it";
+    fills += 3;
+    miss_pair(first, pixels, 166, name, 3, fills);
+    fresh += 3;
+    victim_position(2, {1}, name, fills);
+
+    // A quad that misses four groups, one for each pixel, with pixel 1 of the quad in T on slot 8 through entry 3,
+    // so that the fourth pick meets the kept slot: the fills take slots 5, 6, 7 and 9.
+    for (int p = 0; p < 4; p++) begin
+      first[48 * p +: 48] = through_entry(fresh + p, 204, 0, p);
+      pixels[48 * p +: 48] = through_entry(block_column[20], block_row[20], 0, p);
+    end
+    pixels[48 +: 48] = through_entry(block_column[8], block_row[8], 3, 0);
+    name = "miss of four groups with pixel 1 on slot 8 behind it";
+    fills += 4;
+    miss_pair(first, pixels, 167, name, 4, fills);
+    fresh += 4;
+    victim_position(9, {8}, name, fills);
 
     // quads at group corners over 100 groups, so that most hit some groups and miss others
     for (int q = 0; q < 150; q++) begin
