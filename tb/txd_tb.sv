@@ -587,6 +587,41 @@ module txd_tb;
         fail($sformatf("%0d groups and header lines fetched while block %0d was read in %0d quads with each pixel on its own groups",
                        group_requests + header_requests - requests_before, block, reads.size()));
       end
+
+      // Then each pixel reads a group whose right or lower neighbour, or the group itself, another pixel of the
+      // quad reads. For every group with both neighbours in its block there are two quads. In the first the pixels
+      // read the group, its right neighbour, its lower neighbour and the group again through entry 0. In the second
+      // one pixel's window covers the group and all three neighbours, and the others cover the group with its right
+      // neighbour, the group with its lower one, and the right neighbour with the group below that. The roles turn
+      // from group to group, so that every pixel takes each of them.
+      requests_before = group_requests + header_requests;
+      quads_sent = 0;
+      for (gy = block == 0 ? 8 : 40; gy < (block == 0 ? 15 : 47); gy++) begin
+        for (gx = block == 0 ? 8 : 40; gx < (block == 0 ? 15 : 47); gx++) begin
+          for (int half = 0; half < 2; half++) begin
+            for (int p = 0; p < 4; p++) begin
+              case ((p + quads_sent / 2) % 4 + 4 * half)
+                0: pixels[48 * p +: 48] = pixel(6, 8 * gx + 3, 8 * gy + 3, $urandom, $urandom);
+                1: pixels[48 * p +: 48] = pixel(6, 8 * gx + 11, 8 * gy + 3, $urandom, $urandom);
+                2: pixels[48 * p +: 48] = pixel(6, 8 * gx + 3, 8 * gy + 11, $urandom, $urandom);
+                3: pixels[48 * p +: 48] = pixel(6, 8 * gx + 5, 8 * gy + 1, $urandom, $urandom);
+                4: pixels[48 * p +: 48] = pixel(6, 8 * gx + 7, 8 * gy + 7, $urandom, $urandom);
+                5: pixels[48 * p +: 48] = pixel(6, 8 * gx + 7, 8 * gy + 3, $urandom, $urandom);
+                6: pixels[48 * p +: 48] = pixel(6, 8 * gx + 3, 8 * gy + 7, $urandom, $urandom);
+                default: pixels[48 * p +: 48] = pixel(6, 8 * gx + 11, 8 * gy + 7, $urandom, $urandom);
+              endcase
+            end
+            send_quad(pixels, 17);
+            quads_sent++;
+          end
+        end
+      end
+      quads_total += quads_sent;
+      txd_wait::quiet(4);
+      if (group_requests + header_requests != requests_before) begin
+        fail($sformatf("%0d groups and header lines fetched while block %0d was read in %0d quads with pixels on neighbouring groups",
+                       group_requests + header_requests - requests_before, block, quads_sent));
+      end
     end
     $display("slot entries: %0d quads read 64 slots through every window entry, %0d mismatches", quads_total,
              errors - errors_before);
