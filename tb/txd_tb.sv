@@ -1363,32 +1363,38 @@ module txd_tb;
     read_exact(8'h49, 32'(fills), "FILL_COUNT after 64 fills from slot 30");
     fresh = 0;
 
-    // A slot test that drops bit 5 of the slot number also skips the free slot 32 away from a kept one. Pixel 3 of
-    // the quad that misses reads slot 63, opposite the victim 31, while pixel 1 of the quad in T keeps the pointer's
-    // slot 30 and the others read slot 20.
+    // A slot test that ignores bit k of the slot number also skips a free slot whose number differs from a kept one
+    // in that bit alone. So the pairs read slots that differ from the victim in one bit: pixels 1, 2 and 3 of the
+    // quad that misses read slots 15, 27 and 63 here (bits 4, 2 and 5 of victim 31), and the other pixels of the
+    // quad in T read slot 23 (bit 3), while its pixel 1 keeps the pointer's slot 30.
     first = txd_bench::quad_grid(9, 8 * fresh + 2, 8 * 204 + 2, 1);
-    first[144 +: 48] = through_entry(block_column[63], block_row[63], 0, 3);
+    slots = {15, 27, 63};
+    foreach (slots[i]) begin
+      first[48 * (i + 1) +: 48] = through_entry(block_column[slots[i]], block_row[slots[i]], 0, i + 1);
+    end
     for (int p = 0; p < 4; p++) begin
-      pixels[48 * p +: 48] = through_entry(block_column[20], block_row[20], 0, p);
+      pixels[48 * p +: 48] = through_entry(block_column[23], block_row[23], 0, p);
     end
     pixels[48 +: 48] = through_entry(block_column[30], block_row[30], 0, 1);
-    name = "miss that reads slot 63 with pixel 1 on slot 30 behind it";
+    name = "miss that reads slots 15, 27 and 63 with pixel 1 on slot 30 behind it";
     fills++;
     miss_pair(first, pixels, 160, name, 1, fills);
     fresh++;
-    victim_position(31, {30, 63}, name, fills);
+    victim_position(31, {30, 15, 27, 63, 23}, name, fills);
 
-    // Pixel 2 of the quad in T keeps slots 34 to 37 through its four window entries, and the others read slot 6,
-    // opposite the victim 38.
+    // Pixel 2 of the quad in T keeps slots 34 to 37 through its four window entries, and the others read slot 6
+    // (bit 5 of victim 38). Pixel 3 of the quad that misses reads slot 46 (bit 3).
+    first = txd_bench::quad_grid(9, 8 * fresh + 2, 8 * 204 + 2, 1);
+    first[144 +: 48] = through_entry(block_column[46], block_row[46], 0, 3);
     for (int p = 0; p < 4; p++) begin
       pixels[48 * p +: 48] = through_entry(block_column[6], block_row[6], 0, p);
     end
     pixels[96 +: 48] = pixel(9, 8 * 20 + 7, 8 * 210 + 7, $urandom, $urandom);
-    name = "miss with pixel 2 on slots 34 to 37 through entries 0 to 3 behind it";
+    name = "miss that reads slot 46 with pixel 2 on slots 34 to 37 through entries 0 to 3 behind it";
     fills++;
-    miss_pair(txd_bench::quad_grid(9, 8 * fresh + 2, 8 * 204 + 2, 1), pixels, 161, name, 1, fills);
+    miss_pair(first, pixels, 161, name, 1, fills);
     fresh++;
-    victim_position(38, {34, 35, 36, 37, 6}, name, fills);
+    victim_position(38, {34, 35, 36, 37, 6, 46}, name, fills);
 
     // Pixels 3, 0, 2 and 1 of the quad in T keep slots 41 to 44 through entries 0, 1, 2 and 3 in turn.
     pixels[144 +: 48] = through_entry(block_column[41], block_row[41], 0, 0);
@@ -1405,18 +1411,18 @@ module txd_tb;
     // misses keeps slot 48 through entry 2 and pixel 2 of the quad in T keeps slot 49 through entry 1, then pixel 0
     // of the quad in T keeps slot 53 through entry 3 and pixel 3 of the quad that misses keeps slot 54 through
     // entry 0, then pixel 2 of each keeps slots 58 and 59 through entries 1 and 2. The other pixels of the quad in
-    // T read slots 18, 20 and 28, the first and last opposite the victims 50 and 60.
+    // T read slots 54, 20 and 44, the first and last differing from the victims 50 and 60 in bits 2 and 4.
     first = txd_bench::quad_grid(9, 8 * fresh + 2, 8 * 204 + 2, 1);
     first[48 +: 48] = through_entry(block_column[48], block_row[48], 2, 0);
     for (int p = 0; p < 4; p++) begin
-      pixels[48 * p +: 48] = through_entry(block_column[18], block_row[18], 0, p);
+      pixels[48 * p +: 48] = through_entry(block_column[54], block_row[54], 0, p);
     end
     pixels[96 +: 48] = through_entry(block_column[49], block_row[49], 1, 0);
     name = "miss that keeps slot 48 through pixel 1 and entry 2 with pixel 2 on slot 49 through entry 1 behind it";
     fills++;
     miss_pair(first, pixels, 163, name, 1, fills);
     fresh++;
-    victim_position(50, {48, 49}, name, fills);
+    victim_position(50, {48, 49, 54}, name, fills);
 
     first = txd_bench::quad_grid(9, 8 * fresh + 2, 8 * 204 + 2, 1);
     first[144 +: 48] = through_entry(block_column[54], block_row[54], 0, 3);
@@ -1433,18 +1439,18 @@ module txd_tb;
     first = txd_bench::quad_grid(9, 8 * fresh + 2, 8 * 204 + 2, 1);
     first[96 +: 48] = through_entry(block_column[58], block_row[58], 1, 0);
     for (int p = 0; p < 4; p++) begin
-      pixels[48 * p +: 48] = through_entry(block_column[28], block_row[28], 0, p);
+      pixels[48 * p +: 48] = through_entry(block_column[44], block_row[44], 0, p);
     end
     pixels[96 +: 48] = through_entry(block_column[59], block_row[59], 2, 0);
     name = "miss that keeps slot 58 through pixel 2 and entry 1 with the same pixel on slot 59 through entry 2 behind it";
     fills++;
     miss_pair(first, pixels, 165, name, 1, fills);
     fresh++;
-    victim_position(60, {58, 59}, name, fills);
+    victim_position(60, {58, 59, 44}, name, fills);
 
     // A quad that misses three groups (pixel 0, pixel 1, then pixels 2 and 3) with pixel 3 of the quad in T on slot
     // 1 through entry 1, so that the third pick meets the kept slot: the fills take slots 63, 0 and 2. The other
-    // pixels of the quad in T read slot 34, opposite slot 2.
+    // pixels of the quad in T read slot 34 (bit 5 of slot 2).
     first = txd_bench::quad_grid(9, 8 * (fresh + 2) + 2, 8 * 204 + 2, 1);
     first[0 +: 48] = through_entry(fresh, 204, 0, 0);
     first[48 +: 48] = through_entry(fresh + 1, 204, 0, 1);
@@ -1456,20 +1462,21 @@ module txd_tb;
     fills += 3;
     miss_pair(first, pixels, 166, name, 3, fills);
     fresh += 3;
-    victim_position(2, {1}, name, fills);
+    victim_position(2, {1, 34}, name, fills);
 
     // A quad that misses four groups, one for each pixel, with pixel 1 of the quad in T on slot 8 through entry 3,
-    // so that the fourth pick meets the kept slot: the fills take slots 5, 6, 7 and 9.
+    // so that the fourth pick meets the kept slot: the fills take slots 5, 6, 7 and 9. The other pixels read slot
+    // 13, which differs from slots 5 and 9 in bits 3 and 2.
     for (int p = 0; p < 4; p++) begin
       first[48 * p +: 48] = through_entry(fresh + p, 204, 0, p);
-      pixels[48 * p +: 48] = through_entry(block_column[20], block_row[20], 0, p);
+      pixels[48 * p +: 48] = through_entry(block_column[13], block_row[13], 0, p);
     end
     pixels[48 +: 48] = through_entry(block_column[8], block_row[8], 3, 0);
     name = "miss of four groups with pixel 1 on slot 8 behind it";
     fills += 4;
     miss_pair(first, pixels, 167, name, 4, fills);
     fresh += 4;
-    victim_position(9, {8}, name, fills);
+    victim_position(9, {8, 13}, name, fills);
 
     // quads at group corners over 100 groups, so that most hit some groups and miss others
     for (int q = 0; q < 150; q++) begin
