@@ -148,6 +148,22 @@ fails = "bench:run/test=evict,seed=5"
 patch = "tests/cases/faults/s_slot_compare_five_bits.patch"
 fails = "bench:run/test=evict,seed=5"
 
+[[fault]]
+patch = "tests/cases/faults/victim_skip_limit_four.patch"
+fails = "bench:run/test=evict,seed=5"
+
+[[fault]]
+patch = "tests/cases/faults/victim_skip_limit_eight.patch"
+fails = "bench:run/test=evict,seed=5"
+
+[[fault]]
+patch = "tests/cases/faults/victim_skip_count_per_quad.patch"
+fails = "bench:run/test=evict,seed=5"
+
+[[fault]]
+patch = "tests/cases/faults/t_first_pick_skips_ahead.patch"
+fails = "bench:run/test=evict,seed=5"
+
 # POWER
 [power]
 workload = "test=workload,seed=1"
