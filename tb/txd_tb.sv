@@ -853,19 +853,11 @@ module txd_tb;
   int block_column [64];
   int block_row [64];
 
-  // After a miss whose last victim was slot v, the pointer must stand on v + 1. The groups on v + 1, v + 2 and the
-  // kept slots must still be hits. Reading the group that held v must then fetch it into v + 1, so reading the group
-  // that held v + 1 must fetch that one too.
-  task automatic victim_position(int v, int kept [$], string name, inout int fills);
+  // the groups that block_column and block_row give for the slots, read four at a time, which must all be hits
+  task automatic slots_resident(int reads [$], string name);
     logic [191:0] pixels;
-    int reads [$];
     int part [$];
     int slot;
-
-    reads = {(v + 1) % 64, (v + 2) % 64};
-    foreach (kept[i]) begin
-      reads.push_back(kept[i]);
-    end
     while (reads.size() > 0) begin
       part.delete();
       for (int p = 0; p < 4 && reads.size() > 0; p++) begin
@@ -877,6 +869,20 @@ module txd_tb;
       end
       still_resident(pixels, $sformatf("groups on slots%s after a %s", number_list(part), name));
     end
+  endtask
+
+  // After a miss whose last victim was slot v, the pointer must stand on v + 1. The groups on v + 1, v + 2 and the
+  // kept slots must still be hits. Reading the group that held v must then fetch it into v + 1, so reading the group
+  // that held v + 1 must fetch that one too.
+  task automatic victim_position(int v, int kept [$], string name, inout int fills);
+    int reads [$];
+    int slot;
+
+    reads = {(v + 1) % 64, (v + 2) % 64};
+    foreach (kept[i]) begin
+      reads.push_back(kept[i]);
+    end
+    slots_resident(reads, name);
 
     for (int h = 0; h < 2; h++) begin
       slot = (v + h) % 64;
@@ -884,6 +890,49 @@ module txd_tb;
       fetched_once(txd_bench::quad_grid(9, 8 * block_column[slot] + 2, 8 * block_row[slot] + 2, 1),
                    $sformatf("group that held slot %0d read again after a %s", slot, name), fills);
     end
+  endtask
+
+  // The same after a miss of several groups, whose picks took the slots in victims and filled them with the groups
+  // in filled_column and filled_row. Those groups must be hits as well, and every group evicted is read again, in
+  // the order of the picks. Each must be fetched once, into the slots from v + 1 on, so the group that held v + 1
+  // must then be fetched too.
+  task automatic victims_read_back(int victims [$], int filled_column [$], int filled_row [$], int kept [$],
+                                   string name, inout int fills);
+    int evicted_column [$];
+    int evicted_row [$];
+    int reads [$];
+    int last;
+    int column;
+    int row;
+
+    last = victims[victims.size() - 1];
+    reads = {(last + 1) % 64, (last + 2) % 64};
+    foreach (kept[i]) begin
+      reads.push_back(kept[i]);
+    end
+    foreach (victims[i]) begin
+      evicted_column.push_back(block_column[victims[i]]);
+      evicted_row.push_back(block_row[victims[i]]);
+      block_column[victims[i]] = filled_column[i];
+      block_row[victims[i]] = filled_row[i];
+      reads.push_back(victims[i]);
+    end
+    slots_resident(reads, name);
+
+    column = block_column[(last + 1) % 64];
+    row = block_row[(last + 1) % 64];
+    foreach (victims[i]) begin
+      fills++;
+      fetched_once(txd_bench::quad_grid(9, 8 * evicted_column[i] + 2, 8 * evicted_row[i] + 2, 1),
+                   $sformatf("group evicted from slot %0d read again after a %s", victims[i], name), fills);
+      block_column[(last + 1 + i) % 64] = evicted_column[i];
+      block_row[(last + 1 + i) % 64] = evicted_row[i];
+    end
+    fills++;
+    fetched_once(txd_bench::quad_grid(9, 8 * column + 2, 8 * row + 2, 1),
+                 $sformatf("group that held slot %0d read again after a %s", (last + 1) % 64, name), fills);
+    block_column[(last + 1 + victims.size()) % 64] = column;
+    block_row[(last + 1 + victims.size()) % 64] = row;
   endtask
 
   // many more groups than slots, entered by back-to-back quads
@@ -908,6 +957,16 @@ module txd_tb;
     int slots [$];
     int fills;
     int fresh;
+    int run_x [5][4];
+    int run_y [5][4];
+    int run_shared [5];
+    int run_quad [7];
+    int run_first [7];
+    int run_entries [7][$];
+    int victims [$];
+    int slot;
+    int code;
+    logic [3:0] used;
 
     l1.latency_low = 3;
     l1.latency_high = 25;
@@ -1321,6 +1380,15 @@ module txd_tb;
     still_resident(txd_bench::quad_grid(9, 8 * column[20] + 2, 8 * row[20] + 2, 1),
                    $sformatf("group on slot 28 after a %s", name));
 
+    // Both groups filled and the groups on slots 30 and 31 must be hits too. The evicted groups are not read again
+    // here, since that would move the pointer off slot 30, where the next fills must start.
+    pixels[0 +: 48] = through_entry(7, 202, 0, 0);
+    pixels[48 +: 48] = through_entry(8, 202, 0, 1);
+    pixels[96 +: 48] = through_entry(column[22], row[22], 0, 2);
+    pixels[144 +: 48] = through_entry(column[23], row[23], 0, 3);
+    still_resident(pixels, $sformatf("groups filled on slots 27 and 29 and groups on slots 30 and 31 after a %s",
+                                     name));
+
     // The pointer stands on slot 30. Groups fill the slots in turn from there, so that it comes back to slot 30,
     // and the next pairs each end with victim_position, which pins the pointer down after the pair. Most slots hold
     // fillers in group row 219. Slots 34 to 37 hold the window of one texel (columns 20 and 21, rows 210 and 211).
@@ -1477,6 +1545,140 @@ module txd_tb;
     miss_pair(first, pixels, 167, name, 4, fills);
     fresh += 4;
     victim_position(9, {8, 13}, name, fills);
+
+    // The earlier picks of the last two pairs took slots 63 and 0, then 5, 6 and 7. The groups filled by all seven
+    // picks must still be hits, and the fillers evicted by the earlier ones must each be fetched once when read
+    // again in the order of the picks. They fill slots 12 to 16.
+    for (int q = 0; q < 2; q++) begin
+      for (int p = 0; p < 4; p++) begin
+        pixels[48 * p +: 48] = through_entry(fresh - 7 + (4 * q + p) % 7, 204, 0, p);
+      end
+      still_resident(pixels, $sformatf("groups filled by the misses of three and four groups, part %0d", q + 1));
+    end
+    slots = {63, 0, 5, 6, 7};
+    foreach (slots[i]) begin
+      fills++;
+      fetched_once(txd_bench::quad_grid(9, 8 * block_column[slots[i]] + 2, 8 * block_row[slots[i]] + 2, 1),
+                   $sformatf("group evicted from slot %0d read again after the misses of three and four groups",
+                             slots[i]), fills);
+    end
+
+    // The pointer stands on slot 17. Groups fill the slots in turn from there, so that it comes back to slot 17,
+    // and five pairs follow in which the quad in T keeps runs of five to nine slots in a row, the first three with
+    // one pick and the last two with a miss of three groups whose second and third picks each meet a run. Quad q
+    // of T has its pixels at (run_x[q][p], run_y[q][p]), and run r lays the groups of its entries 4p + w on the
+    // slots from run_first[r] in the order of run_entries[r]. Entry 16 is the group that pixels 2 and 3 of the
+    // quad that misses hit through entry 1, at column run_shared[q] of group row 236, right of the group that they
+    // miss. Pixels that no run uses read the filler on slot 16. The misses of the three groups lie in group row
+    // 236 and the single misses in group row 237. Groups of the windows lie in group rows 224 and 225, and the
+    // fillers on the other slots in group row 239. A pixel at 8c - 1 reaches columns (or rows) c - 1 and c.
+    run_x = '{'{8 * 2 - 1, 8 * 16 + 3, 8 * 4 + 3, 8 * 16 + 5},
+              '{8 * 16 + 2, 8 * 7 - 1, 8 * 16 + 4, 8 * 10 - 1},
+              '{8 * 13 - 1, 8 * 15 + 3, 8 * 17 + 3, 8 * 19 + 3},
+              '{8 * 22 - 1, 8 * 25 - 1, 8 * 28 - 1, 8 * 16 + 5},
+              '{8 * 31 - 1, 8 * 34 - 1, 8 * 36 + 3, 8 * 39 - 1}};
+    run_y = '{'{8 * 225 - 1, 8 * 239 + 2, 8 * 224 + 3, 8 * 239 + 2},
+              '{8 * 239 + 2, 8 * 224 + 3, 8 * 239 + 2, 8 * 225 - 1},
+              '{8 * 225 - 1, 8 * 225 - 1, 8 * 224 + 4, 8 * 224 + 5},
+              '{8 * 225 - 1, 8 * 224 + 3, 8 * 224 + 4, 8 * 239 + 2},
+              '{8 * 225 - 1, 8 * 225 - 1, 8 * 224 + 5, 8 * 224 + 4}};
+    run_shared = '{0, 0, 0, 4, 10};
+    run_quad = '{0, 1, 2, 3, 3, 4, 4};
+    run_first = '{17, 25, 34, 46, 51, 62, 8};
+    run_entries[0] = {2, 8, 1, 3, 0};
+    run_entries[1] = {13, 5, 14, 12, 4, 15};
+    run_entries[2] = {8, 3, 6, 0, 12, 2, 4, 1};
+    run_entries[3] = {2, 0, 3, 1};
+    run_entries[4] = {5, 16, 8, 4, 9};
+    run_entries[5] = {7, 0, 8, 3, 4, 6, 1, 5, 2};
+    run_entries[6] = {13, 16, 12};
+    for (int s = 0; s < 64; s++) begin
+      block_column[s] = s;
+      block_row[s] = 239;
+    end
+    for (int r = 0; r < 7; r++) begin
+      for (int i = 0; i < run_entries[r].size(); i++) begin
+        slot = (run_first[r] + i) % 64;
+        code = run_entries[r][i];
+        if (code == 16) begin
+          block_column[slot] = run_shared[run_quad[r]];
+          block_row[slot] = 236;
+        end else begin
+          block_column[slot] = (run_x[run_quad[r]][code / 4] + code % 2) / 8;
+          block_row[slot] = (run_y[run_quad[r]][code / 4] + code % 4 / 2) / 8;
+        end
+      end
+    end
+    for (int k = 0; k < 64; k++) begin
+      send_quad(txd_bench::quad_grid(9, 8 * block_column[(17 + k) % 64] + 2, 8 * block_row[(17 + k) % 64] + 2, 1),
+                43);
+    end
+    txd_wait::drained(20000);
+    txd_wait::quiet(4);
+    fills += 64;
+    read_exact(8'h49, 32'(fills), "FILL_COUNT after 64 fills from slot 17");
+
+    // one pick over a run of five, six and eight slots
+    for (int q = 0; q < 3; q++) begin
+      for (int p = 0; p < 4; p++) begin
+        pixels[48 * p +: 48] = pixel(9, run_x[q][p], run_y[q][p], $urandom, $urandom);
+      end
+      used = '0;
+      slots.delete();
+      for (int i = 0; i < run_entries[q].size(); i++) begin
+        slots.push_back(run_first[q] + i);
+        used[run_entries[q][i] / 4] = 1'b1;
+      end
+      reaching.delete();
+      for (int p = 0; p < 4; p++) begin
+        if (used[p]) begin
+          reaching.push_back(p);
+        end
+      end
+      if (used != 4'b1111) begin
+        slots.push_back(16);
+      end
+      target = run_first[q] + run_entries[q].size();
+      name = $sformatf("miss with pixels%s on slots %0d to %0d behind it", number_list(reaching), run_first[q],
+                       target - 1);
+      fills++;
+      miss_pair(txd_bench::quad_grid(9, 8 * q + 2, 8 * 237 + 2, 1), pixels, 170 + q, name, 1, fills);
+      victim_position(target, slots, name, fills);
+    end
+
+    // A miss of three groups, one for pixel 0, one for pixel 1 and one for pixels 2 and 3, which also hit a group
+    // of the second run through entry 1. The first pick takes the pointer's slot, and the second and third must
+    // each pass a run: four slots and five, then nine slots across the wrap from slot 63 to 0 and three.
+    for (int q = 3; q < 5; q++) begin
+      first[0 +: 48] = through_entry(run_shared[q] - 4, 236, 0, 0);
+      first[48 +: 48] = through_entry(run_shared[q] - 3, 236, 0, 1);
+      for (int p = 2; p < 4; p++) begin
+        first[48 * p +: 48] = through_entry(run_shared[q], 236, 1, p);
+      end
+      for (int p = 0; p < 4; p++) begin
+        pixels[48 * p +: 48] = pixel(9, run_x[q][p], run_y[q][p], $urandom, $urandom);
+      end
+      slots.delete();
+      for (int r = 2 * q - 3; r < 2 * q - 1; r++) begin
+        for (int i = 0; i < run_entries[r].size(); i++) begin
+          slots.push_back((run_first[r] + i) % 64);
+        end
+      end
+      if (q == 3) begin
+        slots.push_back(16);
+      end
+      victims = {(run_first[2 * q - 3] + 63) % 64, (run_first[2 * q - 2] + 63) % 64,
+                 (run_first[2 * q - 2] + run_entries[2 * q - 2].size()) % 64};
+      name = {$sformatf("miss of three groups on slots%s that keeps slot %0d", number_list(victims),
+                        (run_first[2 * q - 2] + 1) % 64),
+              $sformatf(" with the quad in T on slots %0d to %0d and %0d to %0d behind it", run_first[2 * q - 3],
+                        (run_first[2 * q - 3] + run_entries[2 * q - 3].size() - 1) % 64, run_first[2 * q - 2],
+                        (run_first[2 * q - 2] + run_entries[2 * q - 2].size() - 1) % 64)};
+      fills += 3;
+      miss_pair(first, pixels, 170 + q, name, 3, fills);
+      victims_read_back(victims, {run_shared[q] - 4, run_shared[q] - 3, run_shared[q] - 1}, {236, 236, 236}, slots,
+                        name, fills);
+    end
 
     // quads at group corners over 100 groups, so that most hit some groups and miss others
     for (int q = 0; q < 150; q++) begin
