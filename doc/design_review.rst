@@ -22,11 +22,12 @@ case, its severity, the fix that the specification now carries, and the test or 
      - Every tag write makes the quad in T look up again one cycle later. Victims exclude the slots of the quads in S
        and T.
      - assertion in ``txd_tags`` that no two valid tags are equal; bench run ``test=evict`` (back-to-back quads entering
-       new groups, more groups than slots, pairs in which the quad in T holds the pointer's slot, or up to four slots
-       from it, through every pixel and window entry, pairs in which the quads in S and T hold neighbouring slots
-       through one or different pixels and entries, quads that miss two, three and four groups, and after the last
-       eight pairs a check of which slots were taken); sign-off faults ``t_*``, ``s_t_slot_compare_shared`` and
-       ``s_slot_compare_five_bits`` (``tb/README.rst``, Faults)
+       new groups, more groups than slots, pairs in which the quad in T holds the pointer's slot, or runs of up to
+       eight slots from it, through every pixel and window entry, pairs in which the quads in S and T hold
+       neighbouring slots through one or different pixels and entries, quads that miss two, three and four groups,
+       whose later picks pass runs of up to nine kept slots, and after the pairs from slots 30 and 17 a check of
+       which slots were taken, with every victim of a miss of three or four groups read back); sign-off faults ``t_*``,
+       ``victim_*``, ``s_t_slot_compare_shared`` and ``s_slot_compare_five_bits`` (``tb/README.rst``, Faults)
    * - 2
      - Pixels on two surfaces, or spread beyond one window, had no lookup for pixels 1 to 3 and left at edge 12, at a
        quarter of the rate.
