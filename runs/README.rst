@@ -74,6 +74,8 @@ Records
   pairs, on ``route-9`` rebuilt bit for bit.
 - ``signoff_7.rst``: the release run on ``route-9`` with the victim pairs from slot 8 and their four faults, and the
   hand-off package written again from it.
+- ``signoff_8.rst``: ``route-9`` rebuilt bit for bit on a new machine, the release run on it with the victim pairs
+  from slot 30 and their two faults, and the project's checks and the hand-off package again.
 
 ``placed.png`` is drawn by ``make picture`` from the placed DEF of ``route-7``, which ``route-9`` shares, and
 ``routed.png`` by ``make picture-routed`` from the final DEF of ``route-9``.
