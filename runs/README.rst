@@ -76,6 +76,8 @@ Records
   hand-off package written again from it.
 - ``signoff_8.rst``: ``route-9`` rebuilt bit for bit on a new machine, the release run on it with the victim pairs
   from slot 30 and their two faults, and the project's checks and the hand-off package again.
+- ``signoff_9.rst``: the release run on ``route-9`` with the runs of kept slots from slot 17 and their four faults,
+  and the bench time on this machine.
 
 ``placed.png`` is drawn by ``make picture`` from the placed DEF of ``route-7``, which ``route-9`` shares, and
 ``routed.png`` by ``make picture-routed`` from the final DEF of ``route-9``.
