@@ -213,15 +213,32 @@ module txd_tags (
   end
 
   // DUPLICATE TAG CHECK
+  // No two valid slots hold one group. The function compares every pair of slots without a branch and returns the
+  // first pair that holds one group, with bit 12 set, or zero. It is called only by the assertion, so synthesis
+  // makes no logic of it.
+  function automatic logic [12:0] first_repeat();
+    logic [12:0] found;
+    logic        same;
+    logic [26:0] key [64];
+    for (int i = 0; i < 64; i++) begin
+      key[i] = {tag_valid[i], tag_surface[i], tag_gx[i], tag_gy[i]};
+    end
+    found = '0;
+    for (int i = 0; i < 63; i++) begin
+      for (int j = i + 1; j < 64; j++) begin
+        same = key[i][26] & (key[i] == key[j]);
+        found = found | ({13{same & ~found[12]}} & {1'b1, 6'(i), 6'(j)});
+      end
+    end
+    return found;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst) begin
-      for (int i = 0; i < 63; i++) begin
-        for (int j = i + 1; j < 64; j++) begin
-          assert (!(tag_valid[i] && tag_valid[j] && tag_surface[i] == tag_surface[j] && tag_gx[i] == tag_gx[j]
-                    && tag_gy[i] == tag_gy[j]))
-            else $error("txd_tags: slots %0d and %0d hold the same group", i, j);
-        end
-      end
+      assert (first_repeat() == '0)
+        else $error("txd_tags: slots %0d and %0d hold the same group",
+                    first_repeat() >> 6 & 13'h3f,
+                    first_repeat() & 13'h3f);
     end
   end
 
