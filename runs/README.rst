@@ -78,6 +78,8 @@ Records
   from slot 30 and their two faults, and the project's checks and the hand-off package again.
 - ``signoff_9.rst``: the release run on ``route-9`` with the runs of kept slots from slot 17 and their four faults,
   and the bench time on this machine.
+- ``signoff_10.rst``: the duplicate tag check of ``txd_tags`` made one search and one assertion, the bench time it
+  saved, and ``route-9`` rebuilt from that RTL.
 
 ``placed.png`` is drawn by ``make picture`` from the placed DEF of ``route-7``, which ``route-9`` shares, and
 ``routed.png`` by ``make picture-routed`` from the final DEF of ``route-9``.
@@ -85,4 +87,5 @@ Records
 The RTL was first frozen at commit ``b39534a``, and runs ``route-1`` to ``route-4-clock`` were built from it. A second
 reading of the plan then showed that quads with no bank conflict could take four passes, against the hit latency and
 rate that the requirements give, and that a descriptor write left its surface's old groups resident. The RTL changed
-for both at commit ``038807b``, which is the RTL of ``synth-windows`` and of every run from ``route-4`` on.
+for both at commit ``038807b``, which is the RTL of ``synth-windows`` and of every run from ``route-4`` on. Commit
+``aa2f819`` changed only the duplicate tag assertion, and synthesis gives the same netlist from it.
