@@ -1380,8 +1380,7 @@ module txd_tb;
     still_resident(txd_bench::quad_grid(9, 8 * column[20] + 2, 8 * row[20] + 2, 1),
                    $sformatf("group on slot 28 after a %s", name));
 
-    // Both groups filled and the groups on slots 30 and 31 must be hits too. The evicted groups are not read again
-    // here, since that would move the pointer off slot 30, where the next fills must start.
+    // Both groups filled and the groups on slots 30 and 31 must be hits too.
     pixels[0 +: 48] = through_entry(7, 202, 0, 0);
     pixels[48 +: 48] = through_entry(8, 202, 0, 1);
     pixels[96 +: 48] = through_entry(column[22], row[22], 0, 2);
@@ -1389,9 +1388,18 @@ module txd_tb;
     still_resident(pixels, $sformatf("groups filled on slots 27 and 29 and groups on slots 30 and 31 after a %s",
                                      name));
 
+    // The groups evicted from slots 27 and 29 are read again in that order, and each must be fetched once. They
+    // take slots 30 and 31, and the fills from slot 30 below put them there again, so those fills find both
+    // resident and the pointer comes back to slot 30 all the same.
+    fetched_once(txd_bench::quad_grid(9, 8 * column[19] + 2, 8 * row[19] + 2, 1),
+                 $sformatf("group evicted from slot 27 read again after a %s", name), 269);
+    fetched_once(txd_bench::quad_grid(9, 8 * column[21] + 2, 8 * row[21] + 2, 1),
+                 $sformatf("group evicted from slot 29 read again after a %s", name), 270);
+
     // The pointer stands on slot 30. Groups fill the slots in turn from there, so that it comes back to slot 30,
     // and the next pairs each end with victim_position, which pins the pointer down after the pair. Most slots hold
-    // fillers in group row 219. Slots 34 to 37 hold the window of one texel (columns 20 and 21, rows 210 and 211).
+    // fillers in group row 219, and slots 30 and 31 the two groups read again above. Slots 34 to 37 hold the window
+    // of one texel (columns 20 and 21, rows 210 and 211).
     // The targets of entry 1 (slots 42, 49, 58 and 1) lie in a row from column 40 of group row 215, each with the
     // one before as its left neighbour, and column 39 on slot 21. The targets of entry 2 (slots 43, 48 and 59) lie
     // in a column from group row 211 of column 50, each with the one before as its upper neighbour, and row 210 on
@@ -1402,6 +1410,10 @@ module txd_tb;
       block_column[s] = s;
       block_row[s] = 219;
     end
+    block_column[30] = column[19];
+    block_row[30] = row[19];
+    block_column[31] = column[21];
+    block_row[31] = row[21];
     for (int i = 0; i < 4; i++) begin
       block_column[34 + i] = 20 + i % 2;
       block_row[34 + i] = 210 + i / 2;
