@@ -935,6 +935,101 @@ module txd_tb;
     block_row[(last + 1 + victims.size()) % 64] = row;
   endtask
 
+  // a pixel of surface 9 whose window holds the group at (column, row) and, for two or four groups, the one to its
+  // right and the two below
+  function automatic logic [47:0] window_pixel(int groups, int column, int row, int offset);
+    return pixel(9, groups == 1 ? 8 * column + 1 + offset : 8 * column + 7,
+                 groups == 4 ? 8 * row + 7 : 8 * row + 2 + offset, $urandom, $urandom);
+  endfunction
+
+  // The pointer stands on slot 16. Six quads fill the 64 slots in turn from there, each missing group taking the
+  // next slot in pixel and window order. In the three pairs that follow, one pick passes 16 slots that the quad in
+  // T keeps, then ten of which the quad that misses keeps nine, then 31 that both keep. That is the most that two
+  // quads can keep while one group is missing. The windows lie in group rows 240 to 250, the misses in row 255.
+  task automatic long_runs(inout int fills);
+    int groups [24];
+    int column [24];
+    int row [24];
+    logic [191:0] first;
+    logic [191:0] pixels;
+    int slot;
+    int none [$];
+    string name;
+
+    // LAYOUT
+    groups = '{4, 4, 4, 4,  2, 1, 4, 1,  4, 1, 2, 1,  4, 4, 4, 4,  4, 4, 4, 2,  1, 1, 1, 1};
+    column = '{0, 3, 6, 9,  12, 15, 0, 3,  5, 8, 10, 13,  0, 3, 6, 9,  0, 3, 6, 9,  9, 12, 12, 12};
+    row = '{240, 240, 240, 240,  240, 240, 243, 243,  243, 243, 243, 243,  246, 246, 246, 246,  249, 249, 249, 249,
+            250, 249, 249, 249};
+    slot = 16;
+    for (int i = 0; i < 24; i++) begin
+      // pixels 2 and 3 of the last quad name the group of pixel 1 again
+      if (i < 22) begin
+        for (int g = 0; g < groups[i]; g++) begin
+          block_column[slot % 64] = column[i] + g % 2;
+          block_row[slot % 64] = row[i] + g / 2;
+          slot++;
+        end
+      end
+    end
+    // The L1 answers in two cycles while the slots fill, to keep the run short.
+    l1.latency_low = 2;
+    l1.latency_high = 2;
+    l1.pause_percent = 0;
+    for (int q = 0; q < 6; q++) begin
+      for (int p = 0; p < 4; p++) begin
+        pixels[48 * p +: 48] = window_pixel(groups[4 * q + p], column[4 * q + p], row[4 * q + p], p);
+      end
+      send_quad(pixels, 43);
+    end
+    txd_wait::drained(20000);
+    txd_wait::quiet(4);
+    l1.latency_low = 3;
+    l1.latency_high = 25;
+    l1.pause_percent = 10;
+    fills += 64;
+    read_exact(8'h49, 32'(fills), "FILL_COUNT after 64 fills from slot 16");
+
+    // 16 slots kept by the quad in T
+    first = txd_bench::quad_grid(9, 2, 8 * 255 + 2, 1);
+    for (int p = 0; p < 4; p++) begin
+      pixels[48 * p +: 48] = window_pixel(4, column[p], row[p], 0);
+    end
+    name = "miss with the quad in T on slots 16 to 31 through all 16 entries behind it";
+    fills++;
+    miss_pair(first, pixels, 175, name, 1, fills);
+    still_resident(pixels, $sformatf("slots 16 to 31 after a %s", name));
+    victim_position(32, none, name, fills);
+
+    // nine slots kept by the quad that misses and one by the quad in T
+    first[0 +: 48] = window_pixel(4, column[6], row[6], 0);
+    first[48 +: 48] = window_pixel(4, column[8], row[8], 0);
+    first[96 +: 48] = window_pixel(1, column[9], row[9], 2);
+    first[144 +: 48] = window_pixel(1, 2, 255, 3);
+    for (int p = 0; p < 4; p++) begin
+      pixels[48 * p +: 48] = window_pixel(1, column[7], row[7], p);
+    end
+    name = "miss that keeps slots 35 to 38 and 40 to 44 with the quad in T on slot 39 behind it";
+    fills++;
+    miss_pair(first, pixels, 176, name, 1, fills);
+    first[144 +: 48] = pixels[0 +: 48];
+    still_resident(first, $sformatf("slots 35 to 44 after a %s", name));
+    victim_position(45, none, name, fills);
+
+    // 31 slots, in windows of four that the quad in T and the quad that misses keep in turn. The last window of
+    // the quad that misses has three groups on slots 12 to 14, and its fourth group is the miss.
+    for (int p = 0; p < 4; p++) begin
+      pixels[48 * p +: 48] = window_pixel(4, column[12 + 2 * p], row[12 + 2 * p], 0);
+      first[48 * p +: 48] = window_pixel(4, column[13 + 2 * p], row[13 + 2 * p], 0);
+    end
+    name = "miss that keeps 15 of slots 48 to 14 with the quad in T on the other 16 behind it";
+    fills++;
+    miss_pair(first, pixels, 177, name, 1, fills);
+    still_resident(pixels, $sformatf("slots kept by the quad in T after a %s", name));
+    still_resident(first, $sformatf("slots kept by the quad that missed after a %s", name));
+    victim_position(15, none, name, fills);
+  endtask
+
   // many more groups than slots, entered by back-to-back quads
   task automatic run_evict();
     int gx;
@@ -1691,6 +1786,8 @@ module txd_tb;
       victims_read_back(victims, {run_shared[q] - 4, run_shared[q] - 3, run_shared[q] - 1}, {236, 236, 236}, slots,
                         name, fills);
     end
+
+    long_runs(fills);
 
     // quads at group corners over 100 groups, so that most hit some groups and miss others
     for (int q = 0; q < 150; q++) begin
