@@ -164,6 +164,18 @@ fails = "bench:run/test=evict,seed=5"
 patch = "tests/cases/faults/t_first_pick_skips_ahead.patch"
 fails = "bench:run/test=evict,seed=5"
 
+[[fault]]
+patch = "tests/cases/faults/victim_skip_limit_nine.patch"
+fails = "bench:run/test=evict,seed=5"
+
+[[fault]]
+patch = "tests/cases/faults/victim_skip_limit_sixteen.patch"
+fails = "bench:run/test=evict,seed=5"
+
+[[fault]]
+patch = "tests/cases/faults/victim_s_skip_limit_eight.patch"
+fails = "bench:run/test=evict,seed=5"
+
 # POWER
 [power]
 workload = "test=workload,seed=1"
