@@ -48,3 +48,37 @@ Synthesis of commit ``aa2f819`` (``make synth`` into a scratch folder) wrote the
 ``rebuild_aa2f819``) took 6 minutes 6 seconds at 8 threads and wrote the DEF, netlist, SPEF and database of ``route-9`` bit for
 bit (``e07bcbec...``, ``1d5e896f...``, ``9e36aaca...``, ``3cbbe1cb...``). Its GDS differs in its time stamps only, and
 KLayout's layout compare found the same cells and geometry as in the GDS that ``release8`` read.
+
+DRC windows
+-----------
+
+The DRC check runs the deck on 84 of the die's 416 windows, and ``--seed`` draws others. Seeds 16 to 21 ran on
+``route-9``, two at a time, each as ``signoff run -j 4 signoff/txd.toml --only drc --seed N --out
+build/signoff_runs/drc9_seedN``, in 26 to 34 minutes a seed. Every draw passed its 3 items with no violation, and
+41,389 to 43,064 markers lay in the 12 or 13 rules that stock blocks break too.
+
+Each window's GDS holds the shapes that touch the window. A scratch script, not committed, placed each window on the
+26 x 16 grid by the centre of the box around its shapes smaller than 2 um, which gives 84 distinct windows in each of
+the seven draws. The centre of the V1 shapes, used in ``runs/signoff_5.rst``, gives 82 for the default draw and moves
+seven of its windows into cells that the map there shows as never drawn, since a window that lies partly over an SRAM
+has its vias on one side. The 274 windows counted there are therefore approximate. The default draw of ``release8``
+and seeds 16 to 21 cover 250 windows, and together with the map of ``runs/signoff_5.rst`` about 309. The windows never
+drawn lie mostly in the south strip, over the SRAM columns and in the outermost columns. The map of the seven draws
+has north at the top (``#`` drawn, ``.`` never drawn)::
+
+    ..###############..####...
+    ...####################.#.
+    ..############.######.###.
+    .################..##.###.
+    .#######..######....#####.
+    .#####....####.##..####.#.
+    .#####....###..#...######.
+    .######..#.##.##...###.###
+    #####.....##...#....######
+    .###.....#######....#####.
+    .#####.#..######....####..
+    .#####....######..#.####..
+    ####.#..#.#####..##..##...
+    ..........#######.........
+    .#.......###..##...#......
+    .....#..#####.#####.....#.
