@@ -79,7 +79,9 @@ Records
 - ``signoff_9.rst``: the release run on ``route-9`` with the runs of kept slots from slot 17 and their four faults,
   and the bench time on this machine.
 - ``signoff_10.rst``: the duplicate tag check of ``txd_tags`` made one search and one assertion, the bench time it
-  saved, and ``route-9`` rebuilt from that RTL.
+  saved, ``route-9`` rebuilt from that RTL, and DRC seeds 16 to 21 with the map of windows drawn.
+- ``signoff_11.rst``: ``route-9`` rebuilt bit for bit on a new machine, and the release run on it with the long runs
+  of kept slots and their three faults.
 
 ``placed.png`` is drawn by ``make picture`` from the placed DEF of ``route-7``, which ``route-9`` shares, and
 ``routed.png`` by ``make picture-routed`` from the final DEF of ``route-9``.
