@@ -105,3 +105,15 @@ longest at 9.8 s by the simulator's own wall time. The check ran beside the othe
 and three more busy cores, so this is the bench under full load. The same bench (its sources are those of commit
 8d88558) took 19.9 and 22.1 s in runs ``bench4_1`` and ``bench4_2``, at a load average of 4 to 10 (``tb/README.rst``,
 Bench time). The bench check gave no note on the time, where ``release8`` had one at 40 s.
+
+Project checks and hand-off package
+-----------------------------------
+
+``make checks THREADS=4`` on the rebuilt layout ended ``checks: 8 passed, 0 failed`` in 4 minutes 15 seconds, with
+the figures of ``runs/signoff_8.rst`` (chains of 794 to 795 flip-flops, SLVT 1.77% of 79,847 routed cells, SRAM
+clock lead of 50.3 to 70.0 ps at SS and 21.5 to 37.2 ps at FF). ``make handoff THREADS=4`` then wrote the package in
+50 seconds, and its ``manifest.txt`` equals the list in ``runs/handoff.rst`` but for the GDS, whose hash is the
+``c5a8dd0a...`` above.
+
+The test command, run by ``.ci/run`` on a clean clone of commit 5d99cd0 with an empty ``HOME``, ended ``ci: 10
+passed, 0 failed`` in 19 minutes 9 seconds.
