@@ -117,3 +117,44 @@ clock lead of 50.3 to 70.0 ps at SS and 21.5 to 37.2 ps at FF). ``make handoff T
 
 The test command, run by ``.ci/run`` on a clean clone of commit 5d99cd0 with an empty ``HOME``, ended ``ci: 10
 passed, 0 failed`` in 19 minutes 9 seconds.
+
+Mutant draws 6 to 8
+-------------------
+
+The mutant check ran alone for three more draws on the bench of commit 5ead983, three at a time, each as ``signoff
+run -j 4 signoff/txd.toml --only mutants --seed N --out build/signoff_runs/mutants_seedN``. Each passed its bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all mutants caught
+     - control mutants caught
+     - time (s)
+     - survivors
+   * - 6
+     - 29 of 30
+     - 19 of 20
+     - 685
+     - 27 (``txd_registers.sv:219``), 113 (control, ``txd_scheduler.sv:442``)
+   * - 7
+     - 29 of 30
+     - 19 of 20
+     - 565
+     - 27 (``txd_miss.sv:125``), 110 (control, ``txd_tags.sv:115``)
+   * - 8
+     - 30 of 30
+     - 20 of 20
+     - 505
+     - none
+
+Mutant 27 of draw 6 opens the clock gate of surface 1's ``base_high`` register in ``WAIT_QUIET`` (3'b100) instead
+of ``WRITE`` (3'b101), so the register takes a write while earlier quads may still be in F, T or S. The bench lets
+every quad match the old or the new descriptors while a write is open, so a quad that had left the request buffer
+and fetched from the new base went unseen, although the interface requires it to use the old state. Mutant 27 of
+draw 7 sets the valid bit of header line 37 in every cycle in which the miss unit's fill registers point at that
+line. After an ``INVALIDATE``, a reset or a descriptor write the line is then valid again at once if the last fill
+was on it, and only a read of that same tile next would show it. The two control survivors change nothing at the
+ports: ``t_stale`` only masks ``t_valid``, which also needs ``t_held``, and ``t_held`` is 0 in the first cycle after
+reset, and ``fill_done`` comes only while S is valid and in ``WAIT``, as the scheduler's assertion ``fill_done
+without an open fill`` holds in every bench run.
