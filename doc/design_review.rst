@@ -26,9 +26,10 @@ case, its severity, the fix that the specification now carries, and the test or 
        eight slots from it, through every pixel and window entry, pairs in which the quads in S and T hold
        neighbouring slots through one or different pixels and entries, quads that miss two, three and four groups,
        whose later picks pass runs of up to nine kept slots, single picks past runs of 16 slots kept by the quad in
-       T, ten kept mainly by the quad in S and 31 kept by both, and after the pairs from slots 30 and 17 and the long
-       runs a check of which slots were taken, with every group evicted by a miss of two, three or four groups read
-       back); sign-off faults ``t_*``, ``victim_*``, ``s_t_slot_compare_shared`` and ``s_slot_compare_five_bits``
+       T, ten kept mainly by the quad in S, 31 kept by both, 15 kept by a lone quad in S and 31 kept one slot at a
+       time by the two quads in turn, a second pick past 30 kept slots, and after the pairs from slots 30 and 17
+       and the long runs a check of which slots were taken, with every group evicted by a miss of two, three or
+       four groups read back); sign-off faults ``t_*``, ``victim_*``, ``s_t_slot_compare_shared`` and ``s_slot_compare_five_bits``
        (``tb/README.rst``, Faults)
    * - 2
      - Pixels on two surfaces, or spread beyond one window, had no lookup for pixels 1 to 3 and left at edge 12, at a

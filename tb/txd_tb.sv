@@ -1030,6 +1030,119 @@ module txd_tb;
     victim_position(15, none, name, fills);
   endtask
 
+  // Fillers in group row filler_row, then the groups that codes name on the slots from first. Pixel p of the quad
+  // that misses has its window at group column 2p of group rows row and row + 1, and pixel p of the quad in T at
+  // column 8 + 2p. Code c below 16 is entry c of the quad that misses, and 16 + c is entry c of the quad in T.
+  task automatic lay_runs(int filler_row, int first [$], int codes [$][$], int row [$]);
+    int slot;
+    for (int s = 0; s < 64; s++) begin
+      block_column[s] = s;
+      block_row[s] = filler_row;
+    end
+    foreach (first[r]) begin
+      foreach (codes[r][i]) begin
+        slot = (first[r] + i) % 64;
+        block_column[slot] = 8 * (codes[r][i] / 16) + 2 * (codes[r][i] % 16 / 4) + codes[r][i] % 2;
+        block_row[slot] = row[r] + codes[r][i] % 4 / 2;
+      end
+    end
+  endtask
+
+  // The groups of block_column and block_row fill the 64 slots in turn from first, where the pointer stands, so
+  // that it comes back there.
+  task automatic fill_slots(int first, inout int fills);
+    // The L1 answers in two cycles while the slots fill, to keep the run short.
+    l1.latency_low = 2;
+    l1.latency_high = 2;
+    l1.pause_percent = 0;
+    for (int k = 0; k < 64; k++) begin
+      send_quad(txd_bench::quad_grid(9, 8 * block_column[(first + k) % 64] + 2, 8 * block_row[(first + k) % 64] + 2,
+                                     1), 43);
+    end
+    txd_wait::drained(20000);
+    txd_wait::quiet(4);
+    l1.latency_low = 3;
+    l1.latency_high = 25;
+    l1.pause_percent = 10;
+    fills += 64;
+    read_exact(8'h49, 32'(fills), $sformatf("FILL_COUNT after 64 fills from slot %0d", first));
+  endtask
+
+  // windows of four groups for the quad that misses (quad 0) or the quad in T (quad 1), as lay_runs places them
+  function automatic logic [191:0] run_quad(int quad, int row);
+    logic [191:0] pixels;
+    for (int p = 0; p < 4; p++) begin
+      pixels[48 * p +: 48] = window_pixel(4, 8 * quad + 2 * p, row, 0);
+    end
+    return pixels;
+  endfunction
+
+  // The pointer stands on slot 18. Three more long runs: 15 slots kept by a lone quad that misses, the most it
+  // can keep while a group is missing, then 30 slots at the second pick of a quad that misses two groups, 14 kept
+  // by it and 16 by the quad in T, and last 31 slots that the quad in T and the quad that misses keep one at a
+  // time in turn. The first two lie on 64 fills from slot 18 and the third on 64 fills from slot 7. The windows
+  // lie in group rows 226, 227, 229, 230, 232 and 233, and the fillers in rows 228 and 234.
+  task automatic runs_alone_and_in_turn(inout int fills);
+    int codes [$];
+    int hits [$];
+    int kept [$];
+    int none [$];
+    logic [191:0] first;
+    logic [191:0] pixels;
+    string name;
+
+    // FILLS FROM SLOT 18
+    // The lone quad keeps every entry but 6 (pixel 1, second row) on slots 18 to 32. The quad of two misses
+    // lacks entries 2 and 13, and the second run mixes its slots with those of the quad in T in blocks of two to
+    // four.
+    codes = {15, 0,  16, 21, 26,  11, 4, 9,  31, 20,  6, 14,  25, 30, 19, 24,  1, 12, 3, 8,  29, 18, 23,  5, 10, 7,
+             28, 17, 22, 27};
+    lay_runs(228, {18, 37}, '{{0, 7, 14, 5, 12, 3, 10, 1, 8, 15, 13, 4, 11, 2, 9}, codes}, {226, 229});
+    fill_slots(18, fills);
+
+    // LONE QUAD
+    first = run_quad(0, 226);
+    name = "lone miss that keeps slots 18 to 32";
+    fills++;
+    fetched_once(first, {"a ", name}, fills);
+    still_resident(first, $sformatf("slots 18 to 33 after a %s", name));
+    victim_position(33, none, name, fills);
+
+    // SECOND PICK
+    // The first pick takes slot 36, and the second must pass slots 37 to 2 and take slot 3.
+    first = run_quad(0, 229);
+    pixels = run_quad(1, 229);
+    for (int i = 0; i < 30; i++) begin
+      kept.push_back((37 + i) % 64);
+    end
+    name = "miss of two groups on slots 36 and 3 that keeps 14 of slots 37 to 2 with the quad in T on the other 16 behind it";
+    fills += 2;
+    miss_pair(first, pixels, 178, name, 2, fills);
+    victims_read_back({36, 3}, {0, 7}, {230, 229}, kept, name, fills);
+
+    // IN TURN
+    // The pointer stands on slot 7. The quad in T keeps the odd slots from 7 to 37 and the quad that misses the
+    // even ones between them, with every entry but 9 (pixel 2, second column). The victim must be slot 38.
+    hits = {0, 7, 14, 5, 12, 3, 10, 1, 8, 15, 6, 13, 4, 11, 2};
+    codes.delete();
+    for (int i = 0; i < 16; i++) begin
+      codes.push_back(16 + (3 * i) % 16);
+      if (i < 15) begin
+        codes.push_back(hits[i]);
+      end
+    end
+    lay_runs(234, {7}, '{codes}, {232});
+    fill_slots(7, fills);
+    first = run_quad(0, 232);
+    pixels = run_quad(1, 232);
+    name = "miss that keeps the even slots from 8 to 36 with the quad in T on the odd slots from 7 to 37 behind it";
+    fills++;
+    miss_pair(first, pixels, 179, name, 1, fills);
+    still_resident(pixels, $sformatf("slots kept by the quad in T after a %s", name));
+    still_resident(first, $sformatf("slots kept by the quad that missed after a %s", name));
+    victim_position(38, none, name, fills);
+  endtask
+
   // many more groups than slots, entered by back-to-back quads
   task automatic run_evict();
     int gx;
@@ -1788,6 +1901,7 @@ module txd_tb;
     end
 
     long_runs(fills);
+    runs_alone_and_in_turn(fills);
 
     // quads at group corners over 100 groups, so that most hit some groups and miss others
     for (int q = 0; q < 150; q++) begin
