@@ -176,6 +176,18 @@ fails = "bench:run/test=evict,seed=5"
 patch = "tests/cases/faults/victim_s_skip_limit_eight.patch"
 fails = "bench:run/test=evict,seed=5"
 
+[[fault]]
+patch = "tests/cases/faults/victim_s_alone_skip_limit_fourteen.patch"
+fails = "bench:run/test=evict,seed=5"
+
+[[fault]]
+patch = "tests/cases/faults/victim_later_pick_skip_limit_twenty_nine.patch"
+fails = "bench:run/test=evict,seed=5"
+
+[[fault]]
+patch = "tests/cases/faults/victim_keeper_change_limit_thirty.patch"
+fails = "bench:run/test=evict,seed=5"
+
 # POWER
 [power]
 workload = "test=workload,seed=1"
