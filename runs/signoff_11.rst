@@ -158,3 +158,38 @@ was on it, and only a read of that same tile next would show it. The two control
 ports: ``t_stale`` only masks ``t_valid``, which also needs ``t_held``, and ``t_held`` is 0 in the first cycle after
 reset, and ``fill_done`` comes only while S is valid and in ``WAIT``, as the scheduler's assertion ``fill_done
 without an open fill`` holds in every bench run.
+
+Release run ``release10``
+-------------------------
+
+Commit ea6dace added three more runs of kept slots to ``evict`` (a lone quad that keeps 15 slots, a second pick past
+30 and 31 slots kept in turn by the two quads) with three faults, 26 in all (``tb/README.rst``). The layout is
+unchanged. ::
+
+    signoff run -j 11 signoff/txd.toml --release --out build/signoff_runs/release10
+
+It ended ``SIGNOFF PASS`` in 77 minutes 6 seconds, with 30 checks passed, the report marked as a release and no
+check left out, while four more cores ran other simulations. It read the DEF and GDS of ``release9``, and every
+figure equals that of ``release9``. Excerpt::
+
+    PASS  bench        16 of 16 items passed, 640 s
+    PASS  coverage     3 of 3 items passed, 667 s
+    PASS  slack        54 of 54 items passed, 954 s
+    PASS  gatesim      24 of 24 items passed, 3301 s
+    PASS  mutants      2 of 2 items passed, 3303 s
+    PASS  faults       26 of 26 items passed, 1305 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS txd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Coverage stayed at 99.507% of lines and 99.115% of branches, and the mutant check caught 30 of 30 and 20 of 20. The
+three new faults failed ``evict`` at seed 5 in the simulator with the first errors of run ``faults5``::
+
+    victim_s_alone_skip_limit_fourteen         quad accepted at cycle 34302: pixels 989061c5...c5c007 gave
+                                               6e454d654a88dc18..., expected 6e454d65987d3b9b...
+    victim_later_pick_skip_limit_twenty_nine   3 groups fetched for a miss of two groups on slots 36 and 3 that
+                                               keeps 14 of slots 37 to 2 with the quad in T on the other 16
+                                               behind it, not 2
+    victim_keeper_change_limit_thirty          2 groups fetched for a miss that keeps the even slots from 8 to 36
+                                               with the quad in T on the odd slots from 7 to 37 behind it, not 1
+
+The bench check gave ``rtl_simulation_s`` as 35.8 s, with ``evict`` at 7.9 s, and no note on the time.
