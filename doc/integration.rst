@@ -53,7 +53,7 @@ Timing margins
 --------------
 
 The release run ``release6`` on ``route-9`` (``runs/signoff_7.rst``) gives these margins, each the worst over the
-three modes. The latest release run on the same layout, ``release9``, gave the same setup and port hold slack
+three modes. The release runs ``release9`` and ``release10`` on the same layout gave the same setup and port hold slack
 (``runs/signoff_11.rst``):
 
 .. list-table::
