@@ -53,8 +53,8 @@ Timing margins
 --------------
 
 The release run ``release6`` on ``route-9`` (``runs/signoff_7.rst``) gives these margins, each the worst over the
-three modes. The release runs ``release9`` and ``release10`` on the same layout gave the same setup and port hold slack
-(``runs/signoff_11.rst``):
+three modes. The release runs ``release9`` and ``release10`` on the same layout gave the same setup and port hold
+slack (``runs/signoff_11.rst``):
 
 .. list-table::
    :header-rows: 1
