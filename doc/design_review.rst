@@ -147,8 +147,8 @@ checked on the design by the test that it names.
      - medium
      - Already handled: requests are held at the request buffer's output, and a write acts only when F, T and S are
        empty and no fill is open. The interface document now states that each quad uses one state throughout.
-     - bench run ``test=registers``, step ``descriptor_write_in_flight`` (each result under the old or the new state,
-       never a mix)
+     - bench run ``test=registers``, steps ``descriptor_write_in_flight`` (each result under the old or the new state,
+       never a mix) and ``write_behind_fills`` (quads already in S and T use the old base alone)
    * - 19
      - A ``rst_n`` pulse of six core cycles cleared the core half of the ring crossing well before the ring half, so
        a held write could be taken again after reset.

@@ -2369,6 +2369,7 @@ module txd_tb;
     quads.gap_percent = 0;
     txd_wait::drained(200000);
     descriptor_write_in_flight();
+    write_behind_fills();
     check_counters();
     for (int c = 0; c < 4; c++) begin
       ring.write_register(8'(8'h48 + c), 0);
@@ -2500,6 +2501,136 @@ module txd_tb;
     if (in_window < 8) begin
       fail($sformatf("bench: only %0d quads were in the front end while a descriptor write waited", in_window));
     end
+  endtask
+
+  // Every descriptor word of every surface is written while quads of that surface have left the request buffer.
+  // A base word is written while quad 0, which misses four groups of one tile, keeps S busy and quad 1, which misses
+  // one group, waits in T behind it. Both quads must use the old base alone, so the scoreboard gives them no choice
+  // of the new state, and none of their header lines may be fetched at the new base. Quad 1 makes the last fill
+  // before each write, on header lines 0, 2, 4 and so on to 62, and read again afterwards it must fetch its header
+  // line at the new base.
+  // F clamps a quad as it loads, and no quad loads while a write waits, so an early size write cannot be seen by a
+  // quad. The size word is instead written while a paused fill of tile (31, 15) holds it waiting, ring_rst_n drops
+  // it, and the old size must read back. Quad 0 keeps off that tile, so that it misses all four groups.
+  task automatic write_behind_fills();
+    int layout;
+    int line;
+    int tile_x;
+    int tile_y;
+    int gx;
+    int gy;
+    int count;
+    int dropped_before;
+    int errors_before;
+    int moved;
+    longint start_cycle;
+    longint open_cycle;
+    logic [191:0] pixels [2];
+    logic [37:0] base;
+    logic [37:0] line_address;
+    logic [7:0] address;
+    logic [31:0] data;
+    logic [47:0] reply;
+    descriptor_set_t set;
+    descriptor_set_t next_set;
+    group_key_t keys [16];
+
+    start_cycle = cycle;
+    errors_before = errors;
+    moved = 0;
+    for (int s = 0; s < 16; s++) begin
+      layout = txd_bench::new_layout(512, 256, 0, 0);
+      set_surface(s, layout, 512, 256);
+
+      // size word, dropped while it waits
+      address = 8'(4 * s);
+      txd_wait::quiet(4);
+      l1.pause_percent = 100;
+      send_quad(txd_bench::quad_grid(s, 16 * 31 + 2, 16 * 15 + 2, 1), 82);
+      txd_wait::fill_open(2000);
+      ring.exchange(2'd1, address, {2'b0, 14'(random_range(8, 200)), 2'b0, 14'(random_range(8, 200))}, 4'd0, reply);
+      if (reply[41:40] != 2'd0) begin
+        fail($sformatf("bench: the size write of surface %0d was answered %0d, not taken", s, reply[41:40]));
+      end
+      repeat (4) @(posedge ring_clk);
+      ring.exchange(2'd2, 8'h00, $urandom, 4'd0, reply);
+      if (reply[41:40] != 2'd1) begin
+        fail($sformatf("bench: the size write of surface %0d did not wait for the fill", s));
+      end
+      write_stays_waiting = 1;
+      dropped_before = ring.writes_dropped;
+      ring_reset_pulse(8);
+      repeat (8) @(posedge ring_clk);
+      write_stays_waiting = 0;
+      l1.pause_percent = 0;
+      if (ring.writes_dropped != dropped_before + 1) begin
+        fail($sformatf("bench: the ring reset did not come while the size write of surface %0d waited", s));
+      end
+      read_exact(address, registers[address], $sformatf("size of surface %0d after its waiting write was dropped", s));
+
+      // base words, with quads of the surface in S and T
+      for (int word = 1; word < 3; word++) begin
+        address = 8'(4 * s + word);
+        set = txd_bench::committed_descriptors();
+        base = set[s].base;
+        if (word == 1) begin
+          base[31] = ~base[31];
+          data = base[31:0];
+        end else begin
+          if (layouts.size() >= 63) begin
+            fail("bench: no base left for a new layout");
+          end
+          base[37:32] = 6'(layouts.size() + 1);
+          data = {16'h0, set[s].header_pitch, 2'b0, base[37:32]};
+        end
+        void'(txd_bench::add_layout(base, set[s].header_pitch, 16,
+                                    38'(16 * int'(set[s].header_pitch)) + 38'(random_range(16, 4096)), 0, 0));
+        line = 4 * s + 2 * (word - 1);
+        tile_x = 4 * (line % 8) + random_range(0, 3);
+        tile_y = line / 8;
+        pixels[0] = txd_bench::quad_grid(s, 16 * random_range(0, 30) + 2, 16 * random_range(8, 15) + 2, 8);
+        pixels[1] = txd_bench::quad_grid(s, 16 * tile_x + 2, 16 * tile_y + 2, 1);
+        txd_wait::quiet(4);
+        old_state_only = 1;
+        send_quad(pixels[0], 83);
+        send_quad(pixels[1], 83);
+        txd_wait::fill_open(2000);
+        ring.write_register(address, data);
+        open_cycle = ring.open_cycle;
+        txd_wait::drained(20000);
+        old_state_only = 0;
+
+        // the base is read at each fill's lookup, a few cycles before its header line is requested
+        next_set = txd_bench::committed_descriptors();
+        for (int q = 0; q < 2; q++) begin
+          txd_ref::quad_groups(set, pixels[q], keys, count);
+          for (int k = 0; k < count; k++) begin
+            gx = int'(keys[k][21:11]);
+            gy = int'(keys[k][10:0]);
+            line_address = txd_ref::header_line_address(set[s], gx >> 1, gy >> 1);
+            if (q == 1 && (!request_cycle.exists(line_address) || request_cycle[line_address] < open_cycle + 16)) begin
+              fail($sformatf("bench: quad 1 of the write to %h fetched header line %h before the write could wait",
+                             address, line_address));
+            end
+            line_address = txd_ref::header_line_address(next_set[s], gx >> 1, gy >> 1);
+            if (request_cycle.exists(line_address)) begin
+              moved++;
+              fail($sformatf("write to %h behind the fills of quads of surface %0d: header line %h fetched at the new base",
+                             address, s, line_address));
+            end
+          end
+        end
+
+        send_quad(pixels[1], 83);
+        txd_wait::drained(20000);
+        if (!request_cycle.exists(line_address) || request_cycle[line_address] < open_cycle) begin
+          fail($sformatf("header cache line %0d, last filled before the write to %h: header line %h not fetched again",
+                         line, address, line_address));
+        end
+      end
+    end
+    $display("descriptor writes behind fills: 16 size writes dropped, 32 base writes, %0d header lines at the new base, %0d mismatches, %0d cycles",
+             moved, errors - errors_before, cycle - start_cycle);
   endtask
 
   task automatic run_invalidate();

@@ -128,6 +128,7 @@ package txd_tb_pkg;
   logic [31:0] open_data;
   int          state_epoch;
   bit          write_stays_waiting;  // the bench keeps the core busy, so an open write cannot reach its write cycle
+  bit          old_state_only;       // quads accepted before a descriptor write opens keep only the old state
 
   // counter zero points, in the units of each counter's lower and upper bench figure
   longint counter_zero_low [4];
@@ -214,6 +215,7 @@ package txd_tb_pkg;
     end
     state_epoch = 0;
     write_stays_waiting = 0;
+    old_state_only = 0;
     for (int k = 0; k < HISTORY; k++) begin
       returned_at[k] = 0;
       edge_time_at[k] = -1.0;

@@ -287,7 +287,7 @@ module txd_tb_quads (
     // either state for quads in flight when a descriptor write is taken
     if (state_epoch != epoch_seen) begin
       epoch_seen = state_epoch;
-      if (write_open) begin
+      if (write_open && !old_state_only) begin
         pending = txd_bench::pending_descriptors();
         foreach (board[i]) begin
           if (board[i].choices < 3) begin
