@@ -2728,9 +2728,10 @@ module txd_tb;
       descriptor_moves(still, moved, moved_layout[round % 2]);
     end
     invalidate_every_line();
-    check_counters();
     l1.latency_low = 2;
     l1.latency_high = 8;
+    last_fill_every_line();
+    check_counters();
     probe(still);
   endtask
 
@@ -2833,6 +2834,41 @@ module txd_tb;
       $display("INVALIDATE with every header line resident, %s order: %0d of 64 lines fetched the header otherwise than once",
                order, wrong);
     end
+  endtask
+
+  // For each header line in turn, the last fill before an INVALIDATE is on that line. A valid bit that follows the
+  // fill registers rather than the line write would make the line valid again at once, with the tag of that fill,
+  // so the same tile read next must fetch its header line.
+  task automatic last_fill_every_line();
+    int unsigned requests_before;
+    int column;
+    int row;
+    int wrong;
+    longint start_cycle;
+
+    start_cycle = cycle;
+    txd_wait::quiet(4);
+    ring.write_register(8'h40, 32'h1);
+    wrong = 0;
+    for (int line = 0; line < 64; line++) begin
+      column = 64 * (line % 8) + 2;
+      row = 16 * (line / 8) + 2;
+      send_quad(txd_bench::quad_grid(6, column, row, 1), 59);
+      txd_wait::fill_open(2000);
+      ring.write_register(8'h40, 32'h1);
+      requests_before = header_requests;
+      send_quad(txd_bench::quad_grid(6, column + 1, row + 1, 1), 59);
+      txd_wait::drained(20000);
+      if (header_requests - requests_before != 1) begin
+        wrong++;
+        if (wrong <= 3) begin
+          fail($sformatf("header cache line %0d, last filled before INVALIDATE: %0d header lines fetched for its tile, not 1",
+                         line, header_requests - requests_before));
+        end
+      end
+    end
+    $display("last fill on each header line before INVALIDATE: %0d of 64 tiles fetched the header otherwise than once, %0d cycles",
+             wrong, cycle - start_cycle);
   endtask
 
   // Surface 4 is pointed at another image without INVALIDATE, then its size register is written with the value it
