@@ -82,8 +82,8 @@ modes = ["shift", "capture"]
 reason = "the tester drives clk and ring_clk from one 100 MHz source in the scan modes, so these paths are timed as ordinary paths between related clocks"
 
 # FAULTS
-# Each patch breaks the logic behind one case of the design review, the victim test or the header cache, and the run
-# named must then fail (tb/README.rst, Faults).
+# Each patch breaks the logic behind one case of the design review, the victim test, the header cache or the
+# descriptor registers, and the run named must then fail (tb/README.rst, Faults).
 [[fault]]
 patch = "tests/cases/faults/row15_owed_read_kept.patch"
 fails = "bench:run/test=core_reset,seed=7"
@@ -175,6 +175,18 @@ fails = "bench:run/test=evict,seed=5"
 [[fault]]
 patch = "tests/cases/faults/victim_s_skip_limit_eight.patch"
 fails = "bench:run/test=evict,seed=5"
+
+[[fault]]
+patch = "tests/cases/faults/line_valid_follows_fill.patch"
+fails = "bench:run/test=invalidate,seed=10"
+
+[[fault]]
+patch = "tests/cases/faults/base_high_written_while_waiting.patch"
+fails = "bench:run/test=registers,seed=9"
+
+[[fault]]
+patch = "tests/cases/faults/size_written_while_waiting.patch"
+fails = "bench:run/test=registers,seed=9"
 
 # POWER
 [power]
