@@ -2504,14 +2504,14 @@ module txd_tb;
   endtask
 
   // Every descriptor word of every surface is written while quads of that surface have left the request buffer.
-  // A base word is written while quad 0, which misses four groups of one tile, keeps S busy and quad 1, which misses
+  // A base word is written while quad 0, which misses two groups of one tile, keeps S busy and quad 1, which misses
   // one group, waits in T behind it. Both quads must use the old base alone, so the scoreboard gives them no choice
   // of the new state, and none of their header lines may be fetched at the new base. Quad 1 makes the last fill
   // before each write, on header lines 0, 2, 4 and so on to 62, and read again afterwards it must fetch its header
   // line at the new base.
   // F clamps a quad as it loads, and no quad loads while a write waits, so an early size write cannot be seen by a
   // quad. The size word is instead written while a paused fill of tile (31, 15) holds it waiting, ring_rst_n drops
-  // it, and the old size must read back. Quad 0 keeps off that tile, so that it misses all four groups.
+  // it, and the old size must read back. Quad 0 keeps off that tile, so that it misses both groups.
   task automatic write_behind_fills();
     int layout;
     int line;
@@ -2585,10 +2585,15 @@ module txd_tb;
         end
         void'(txd_bench::add_layout(base, set[s].header_pitch, 16,
                                     38'(16 * int'(set[s].header_pitch)) + 38'(random_range(16, 4096)), 0, 0));
+        tile_x = random_range(0, 30);
+        tile_y = random_range(8, 15);
+        pixels[0] = {pixel(s, 16 * tile_x + 10, 16 * tile_y + 2, $urandom, $urandom),
+                     pixel(s, 16 * tile_x + 2, 16 * tile_y + 2, $urandom, $urandom),
+                     pixel(s, 16 * tile_x + 10, 16 * tile_y + 2, $urandom, $urandom),
+                     pixel(s, 16 * tile_x + 2, 16 * tile_y + 2, $urandom, $urandom)};
         line = 4 * s + 2 * (word - 1);
         tile_x = 4 * (line % 8) + random_range(0, 3);
         tile_y = line / 8;
-        pixels[0] = txd_bench::quad_grid(s, 16 * random_range(0, 30) + 2, 16 * random_range(8, 15) + 2, 8);
         pixels[1] = txd_bench::quad_grid(s, 16 * tile_x + 2, 16 * tile_y + 2, 1);
         txd_wait::quiet(4);
         old_state_only = 1;
