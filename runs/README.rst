@@ -81,7 +81,8 @@ Records
 - ``signoff_10.rst``: the duplicate tag check of ``txd_tags`` made one search and one assertion, the bench time it
   saved, ``route-9`` rebuilt from that RTL, and DRC seeds 16 to 21 with the map of windows drawn.
 - ``signoff_11.rst``: ``route-9`` rebuilt bit for bit on a new machine, the release runs on it with the long runs
-  of kept slots and their faults (23 and 26), and mutant draws 6 to 8 with their survivors.
+  of kept slots and their faults (23 and 26), mutant draws 6 to 8 with their survivors and the
+  tests that answer them, and the checks of the merged bench.
 
 ``placed.png`` is drawn by ``make picture`` from the placed DEF of ``route-7``, which ``route-9`` shares, and
 ``routed.png`` by ``make picture-routed`` from the final DEF of ``route-9``.

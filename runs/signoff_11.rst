@@ -193,3 +193,69 @@ three new faults failed ``evict`` at seed 5 in the simulator with the first erro
                                                with the quad in T on the odd slots from 7 to 37 behind it, not 1
 
 The bench check gave ``rtl_simulation_s`` as 35.8 s, with ``evict`` at 7.9 s, and no note on the time.
+
+Better tests for the survivors
+------------------------------
+
+Commit 2b4ae5a added two steps to the bench (``tb/README.rst``, Runs). ``write_behind_fills`` in ``registers``
+writes every descriptor word of every surface while quads of that surface have left the request buffer and holds
+the quads in S and T to the old descriptors alone. ``last_fill_every_line`` in ``invalidate`` makes the last fill
+before an ``INVALIDATE`` fall on each of the 64 header lines in turn and reads the same tile again. Three faults
+write the survivors and a size-register variant out as patches, 29 in all. The mutant check of the two draws, on
+the bench of commit e276af7 (the same bench without the runs alone and in turn), then caught mutant 27 of both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all mutants caught
+     - control mutants caught
+     - first error of mutant 27
+   * - ``mutants6_seed6`` (``--only mutants --seed 6``)
+     - 30 of 30
+     - 19 of 20
+     - ``registers``: ``L1 request at 0b8040b129, neither a header line nor a group of any surface``
+   * - ``mutants6_seed7`` (``--only mutants --seed 7``)
+     - 30 of 30
+     - 19 of 20
+     - ``invalidate``: ``group 0800e3629a fetched with a header line kept through an invalidate or reset``
+
+The control survivor of ``mutants6_seed7`` is mutant 110 above. In ``mutants6_seed6`` the draw held control mutant
+110 (``txd_scheduler.sv:309``, the row compare of one entry in ``fill_match`` stuck at 1) in place of 113, which the
+earlier run had set aside by rule. S fills its missing groups in the order of their entries, so no fill of another
+row can finish while that entry still misses, and ``fill_match`` also needs the entry to be missing. The three
+control survivors stand in the survivors table of ``tb/README.rst`` with these reasons.
+
+Checks of the merged bench
+--------------------------
+
+The bench of commit 2b4ae5a holds both sets of new steps and 29 faults. No release run was made on it. The checks
+that read the bench ran on it as partial runs, on the layout of ``release10``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - result
+   * - ``bcf_merged``
+     - ``signoff run -j 6 signoff/txd.toml --only bench,coverage,faults``
+     - bench 16 of 16, coverage 99.507% of lines and 99.115% of branches, faults 29 of 29 in 1,231 s
+   * - ``gm_merged``
+     - ``signoff run -j 8 signoff/txd.toml --only gatesim,mutants``
+     - gatesim 24 of 24, mutants 30 of 30 and 20 of 20
+   * - clean-clone test command
+     - ``.ci/run`` with an empty ``HOME``
+     - ``ci: 10 passed, 0 failed`` in 14 minutes, its mutant check passing
+
+The three new faults failed their runs in ``bcf_merged`` with these first errors::
+
+    line_valid_follows_fill           invalidate  group 0800e3629a fetched with a header line kept through an
+                                                  invalidate or reset
+    base_high_written_while_waiting   registers   L1 request at 0b8034cd1c, neither a header line nor a group of
+                                                  any surface
+    size_written_while_waiting        registers   register 24 read 00a80023, expected 00ff01ff
+
+The bench check gave ``rtl_simulation_s`` as 26.8 s in ``bcf_merged``, beside the clean-clone run on 8 cores. The
+binaries of that run, run one after another with nothing else on the machine (load average 0.2), took 26.0 and
+29.1 s for the twelve runs, and every run ended ``BENCH PASS``.
