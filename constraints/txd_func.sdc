@@ -76,16 +76,16 @@ set_output_delay {*}$ring_outside -max 1600 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # CORE RESET
-# rst_n enters through a two-stage synchronizer in each domain, so it is timed as an asynchronous input from the
-# pin. The bound of one core cycle on all its paths keeps its wires short.
+# rst_n enters through a two-stage synchronizer in ring_clk, and the core domain takes it from the ring node's view,
+# so it is timed as an asynchronous input from the pin. The bound of one core cycle on its path keeps its wire short.
 set_input_delay {*}$outside -max 0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 
 # CROSSINGS
-# Only the register access handshake and each reset's synchronizer in the other domain cross between the
-# clocks. Held access data must settle within one core cycle, well before the two synchronizer stages pass
-# the request that qualifies it.
+# Only the register access handshake and the resets cross between the clocks: each reset from the ring node's view
+# into the core domain, and from the core domain back to the node. Held access data must settle within one core
+# cycle, well before the two synchronizer stages pass the request that qualifies it.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
@@ -93,6 +93,3 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-# The ring reset pin reaches the core synchronizer after its own budget, so its bound adds that budget to the
-# core cycle.
-set_max_delay 2600 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]

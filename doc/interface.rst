@@ -342,7 +342,8 @@ changed as follows. The ring's frame path is never reset.
    * - node state
      - read or write
      - poll
-   * - in reset (either reset, as seen by the node)
+   * - in reset: from the third or fourth ``ring_clk`` edge after either reset pin falls until the node sees the
+       core side out of reset again (see Resets)
      - refused, nothing opened
      - refused
    * - an access is open
@@ -350,7 +351,8 @@ changed as follows. The ring's frame path is never reset.
      - busy
    * - no access open, a result waiting
      - taken, the result is dropped and the access opened
-     - done, with the read data in ``data`` (for a write, the data written), and the result is cleared
+     - done, with the read data in ``data`` (for a write, the write's own data, as sent), and the result is
+       cleared
    * - idle
      - taken, the access opened
      - refused
@@ -360,7 +362,9 @@ cycles. Reads are performed at once: a read samples its register no later than s
 sends its taken answer (two for the request's synchronizer, one to start, and margin), which bounds the value that
 a counter read can return. A write, whatever its address, waits until the core domain is quiet: no quad in
 its front end (request buffer excepted), no quad being scheduled and no fill open. Meanwhile the block takes no further
-quads into its pipeline, and ``quad_in_ready`` falls once the request buffer is full.
+quads into its pipeline, and ``quad_in_ready`` falls once the request buffer is full. A write holds the request buffer
+for two ``clk`` cycles plus the wait for quiet, so a conflict-free hit accepted with the core domain quiet leaves the
+buffer at most two cycles late and is returned within 11 cycles of its acceptance.
 
 Registers
 ---------
@@ -397,7 +401,7 @@ Registers are 32 bits. Bits not listed read 0 and ignore writes, and so do addre
      - 0
    * - 0x48
      - ``QUAD_COUNT``
-     - quads returned
+     - quads taken at the filtered-quad port
      - read; a write clears
      - 0
    * - 0x49
@@ -417,7 +421,10 @@ Registers are 32 bits. Bits not listed read 0 and ignore writes, and so do addre
      - 0
 
 Counters wrap at 2^32. ``FILL_COUNT`` rises when a group's last row is written, ``HEADER_MISS_COUNT`` when a
-header lookup misses, and ``CONFLICT_COUNT`` once for every bank cycle of a quad after its first.
+header lookup misses, and ``CONFLICT_COUNT`` once for every bank cycle of a quad after its first. At the ports,
+``HEADER_MISS_COUNT`` rises before the header line's L1 request is offered, ``FILL_COUNT`` after the group's last
+return beat and before the quad that needed it is offered, and ``CONFLICT_COUNT`` between the quad's acceptance and
+its output.
 A counter event in the cycle of a clearing write is counted after the clear.
 
 A write to any of a surface's three descriptor registers also drops every resident group and header line of that
@@ -462,37 +469,52 @@ Where requests meet
 Resets
 ------
 
-Both resets are active low and are taken through two-stage synchronizers, so a reset acts two to three cycles of its
-clock after the pin and ends two to three cycles after the pin rises. A reset must be held low for at least four
-``ring_clk`` cycles (16 ns) with both clocks running, so that both domains see it. A shorter pulse is outside this
-specification (the domains may then disagree about an open access).
+Both resets are active low. Each pin is taken through a two-stage synchronizer into ``ring_clk``, and the ring node
+answers refused from the third or fourth ``ring_clk`` edge after the pin falls. The core domain takes each reset from
+the node's view, two ``ring_clk`` cycles later and through a two-stage synchronizer into ``clk``: ``rst_n`` resets the
+core domain and ``ring_rst_n`` the core side of the register access. Either reset acts there at the second or third
+``clk`` edge after the fourth or fifth ``ring_clk`` edge after the pin falls (13 to 23 ns), and ends at the second or
+third ``clk`` edge after the third or fourth ``ring_clk`` edge after the pin rises (9 to 19 ns). The node answers
+refused until it sees the core side out of reset, and takes an access again from the third or fourth ``ring_clk`` edge
+after the core side's reset ends. So:
+
+- no access is answered taken while the core side is in reset, and the core side is out of reset before the node
+  takes another access;
+- an access that the node took before it refused reaches the core side at least seven ``clk`` cycles before the
+  reset acts there. A read is performed, and its result is dropped with the node's state. A write is performed if the
+  core domain is quiet (see the ring) within four cycles of its arrival; one that still waits for quiet when the reset
+  acts there is dropped.
+
+A reset must be held low for at least four ``ring_clk`` cycles (16 ns) with both clocks running, so that both domains
+see it. A shorter pulse is outside this specification (the domains may then disagree about an open access).
 
 ``rst_n`` alone:
 
 - drops every quad in the pipeline and every queued output, with no output for them; ``quad_in_ready``,
   ``quad_out_valid``, ``l1_req_valid`` and ``l1_ret_credit`` are low while it acts;
-- drops every resident group and header line, the descriptors and the counters;
+- drops every resident group and header line, the descriptors and the counters, including the effect of a write
+  performed in the cycles before the reset acted;
 - drops the L1 side's outstanding requests: while ``rst_n`` is low the L1 must drop its own record of requests, the
-  beats it still owes and its credit count, and must ignore ``l1_ret_credit``, which can still pulse in the cycles
-  before the reset acts; it must not return beats for requests made before the reset;
+  beats it still owes and its credit count, including requests that the block makes before the reset acts, and must
+  ignore ``l1_ret_credit``, which can still pulse in those cycles; it must not return beats for requests made before
+  the reset;
 - after it ends, the block pulses ``l1_ret_credit`` four times, one a cycle, and raises ``quad_in_ready``;
-- closes any open ring access without performing it if the core had not yet done so, drops a waiting result (a later
-  poll is answered refused), and the node answers refused to accesses addressed to it until the core domain is out
-  of reset, as seen in ``ring_clk``;
+- closes any open ring access and drops a waiting result, so a later poll is answered refused;
 - leaves the through bus running.
 
 ``ring_rst_n`` alone:
 
-- resets the node's access state: any open access is closed, and a write is performed by the core only if it was
-  already in its write cycle (a write still waiting for the core to be quiet is dropped); any waiting result is
-  dropped;
+- closes any open ring access and drops a waiting result, so a later poll is answered refused. Whether a write taken
+  just before the pin fell is performed depends on the core domain being quiet (see above), so software reads the
+  register back;
 - leaves the frame path running, so frames still pass, and frames addressed to the node are answered refused;
 - leaves the core domain, its registers and its traffic unchanged.
 
 The first accepted transfer after a reset is the first cycle in which the port shows ready (``quad_in_ready``) or, on
-the ring, the first frame answered taken. Each port follows the reset of its own domain: ``quad_in_ready`` rises
-three ``clk`` cycles after ``rst_n`` rises, whatever the ring's state, and the node takes an access once both its own
-reset and ``rst_n`` have ended as seen in ``ring_clk``.
+the ring, the first frame answered taken. Each port follows the reset of its own domain: ``quad_in_ready`` rises as
+the core reset ends, at the second or third ``clk`` edge after the third or fourth ``ring_clk`` edge after ``rst_n``
+rises, whatever the ring's state, and the node takes an access again from the third or fourth ``ring_clk`` edge after
+that.
 
 Through bus
 -----------

@@ -69,10 +69,15 @@ Clocks, resets and modes
   ``scan_en`` = 0. In the test modes the tester drives both clocks from one 100 MHz source, so they are timed as related
   clocks there.
 - Every register has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous one. ``rst_n`` and
-  ``ring_rst_n`` are each taken through a two-stage ``txd_sync`` into their own domain and into the other one. In the
-  test modes ``test_mode`` selects the raw pin past the synchronizer, so that the scan controls reset.
+  ``ring_rst_n`` are each taken through a two-stage ``txd_sync`` into ``ring_clk``, where the ring node refuses
+  accesses. Two ``ring_clk`` cycles later each enters ``clk`` through another ``txd_sync`` (``rst_n`` resets the core
+  domain, ``ring_rst_n`` the core side of the register access), and a third ``txd_sync`` returns the core side's
+  reset to the node, which refuses until it ends. So the node refuses before the core side enters reset and takes
+  no access before the core side has left it (interface, Resets). In the test modes ``test_mode`` selects the raw pin
+  past the synchronizers, so that the scan controls reset.
 - The through bus has no reset and no clock gate, so it keeps passing data in reset.
-- The only crossing between the domains is the register access handshake (see the register ring).
+- The only crossings between the domains are the register access handshake (see the register ring) and the resets
+  above.
 
 Units
 -----
@@ -320,9 +325,10 @@ takes a new one.
 Unit connections
 ----------------
 
-Each stage register is named by its stage. Signals below run between the units; ``core_rst`` and ``ring_rst`` are the
-synchronous active-high resets of the two domains, and ``ring_rst_core`` is ``ring_rst`` synchronized into ``clk``,
-``core_rst_ring`` the converse.
+Each stage register is named by its stage. Signals below run between the units; ``core_rst`` is the core domain's
+synchronous active-high reset, ``ring_rst_core`` the ring reset as the core side of the register access sees it, and
+``ring_rst`` and ``core_rst_ring`` the node's views of the two resets, each held until the core side is seen out of
+it.
 
 .. list-table::
    :header-rows: 1

@@ -46,22 +46,25 @@ module txd #(
 );
 
   // RESETS
-  // Each reset is synchronized into both domains. In the scan modes the raw pins
-  // reach the logic past the synchronizers, so that the scan controls reset.
-  logic rst_n_core;
-  logic rst_n_ring;
-  logic ring_rst_n_core;
-  logic ring_rst_n_ring;
-  logic core_rst;
-  logic core_rst_ring;
-  logic ring_rst;
-  logic ring_rst_core;
-
-  txd_sync u_sync_core_rst (
-    .clk (clk),
-    .d   (rst_n),
-    .q   (rst_n_core)
-  );
+  // Each reset pin is synchronized into ring_clk, where the ring node refuses accesses from the next ring edge on.
+  // The core domain takes each reset from the node's view, two ring_clk cycles later and through a synchronizer
+  // into clk: rst_n resets the core domain, ring_rst_n the core side of the register handshake. So the node refuses
+  // before the core side enters reset, and a write that it took before refusing reaches its write cycle in a quiet
+  // core first. The release passes in one ring_clk cycle. The node's view of each reset also holds until the core side is seen
+  // out of reset again, so the node takes no access before the core side can perform it. In the scan modes the raw
+  // pins reach the logic past the synchronizers, so that the scan controls reset.
+  logic       rst_n_ring;
+  logic       ring_rst_n_ring;
+  logic [1:0] core_rst_delay;
+  logic [1:0] ring_rst_delay;
+  logic       core_rst_seen;
+  logic       ring_rst_seen;
+  logic       core_rst_back;
+  logic       ring_rst_back;
+  logic       core_rst;
+  logic       core_rst_ring;
+  logic       ring_rst;
+  logic       ring_rst_core;
 
   txd_sync u_sync_core_rst_ring (
     .clk (ring_clk),
@@ -75,16 +78,40 @@ module txd #(
     .q   (ring_rst_n_ring)
   );
 
-  txd_sync u_sync_ring_rst_core (
+  // No reset: each stage follows the synchronized pin.
+  always_ff @(posedge ring_clk) begin
+    core_rst_delay <= {core_rst_delay[0] & ~rst_n_ring, ~rst_n_ring};
+    ring_rst_delay <= {ring_rst_delay[0] & ~ring_rst_n_ring, ~ring_rst_n_ring};
+  end
+
+  txd_sync u_sync_core_rst (
     .clk (clk),
-    .d   (ring_rst_n),
-    .q   (ring_rst_n_core)
+    .d   (core_rst_delay[1]),
+    .q   (core_rst_seen)
   );
 
-  assign core_rst = test_mode ? ~rst_n : ~rst_n_core;
-  assign core_rst_ring = test_mode ? ~rst_n : ~rst_n_ring;
-  assign ring_rst = test_mode ? ~ring_rst_n : ~ring_rst_n_ring;
-  assign ring_rst_core = test_mode ? ~ring_rst_n : ~ring_rst_n_core;
+  txd_sync u_sync_ring_rst_core (
+    .clk (clk),
+    .d   (ring_rst_delay[1]),
+    .q   (ring_rst_seen)
+  );
+
+  txd_sync u_sync_core_rst_back (
+    .clk (ring_clk),
+    .d   (core_rst_seen),
+    .q   (core_rst_back)
+  );
+
+  txd_sync u_sync_ring_rst_back (
+    .clk (ring_clk),
+    .d   (ring_rst_seen),
+    .q   (ring_rst_back)
+  );
+
+  assign core_rst = test_mode ? ~rst_n : core_rst_seen;
+  assign core_rst_ring = test_mode ? ~rst_n : ~rst_n_ring | core_rst_back;
+  assign ring_rst = test_mode ? ~ring_rst_n : ~ring_rst_n_ring | ring_rst_back;
+  assign ring_rst_core = test_mode ? ~ring_rst_n : ring_rst_seen;
 
   // REGISTER RING
   logic              access_request;

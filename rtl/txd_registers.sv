@@ -44,7 +44,6 @@ module txd_registers (
     WAIT_LOW,
     IDLE,
     START,
-    SETTLE,
     WAIT_QUIET,
     WRITE,
     ACK
@@ -93,10 +92,7 @@ module txd_registers (
         end
       end
       START: begin
-        state_next = command_write ? SETTLE : ACK;
-      end
-      SETTLE: begin
-        state_next = WAIT_QUIET;
+        state_next = command_write ? WAIT_QUIET : ACK;
       end
       WAIT_QUIET: begin
         if (front_quiet && !fill_open) begin
@@ -122,6 +118,8 @@ module txd_registers (
 
   assign take = state == IDLE && state_next == START;
 
+  // The hold starts with WAIT_QUIET: a quad that leaves the request buffer at the end of START is in F when
+  // WAIT_QUIET first tests for quiet. A write into a quiet core holds the buffer for two cycles.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= WAIT_LOW;
@@ -132,7 +130,7 @@ module txd_registers (
     end else begin
       state <= state_next;
       access_ack <= state_next == ACK;
-      hold_requests <= state_next == SETTLE || state_next == WAIT_QUIET || state_next == WRITE;
+      hold_requests <= state_next == WAIT_QUIET || state_next == WRITE;
       invalidate <= state_next == WRITE && command_address == ADDRESS_INVALIDATE && command_data[0];
       surface_clear <= state_next == WRITE && command_address[7:6] == 2'd0 && command_address[1:0] != 2'd3;
     end
