@@ -42,9 +42,9 @@ case, its severity, the fix that the specification now carries, and the test or 
      - After an odd number of accesses ``rst_n`` cleared the core's toggle copy and the core replayed the last write.
        A ``ring_rst_n`` during an open write cleared the held data and the core wrote 0 to register 0.
      - high
-     - Each reset is synchronized into the other domain and returns both halves of the handshake to idle. The
-       handshake is four-phase, and the core side takes no request until it has seen ``request`` low after a reset.
-       The node answers refused while the core is in reset.
+     - Either reset returns both halves of the handshake to idle. The handshake is four-phase, and the core side
+       takes no request until it has seen ``request`` low after a reset. The core side takes each reset from the
+       node's view, so the node answers refused before the core side enters reset and until it has left it.
      - bench runs ``test=core_reset`` and ``test=ring_reset`` (each reset alone in mid-access, then an access in the
        first cycle after it ends)
    * - 4

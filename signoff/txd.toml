@@ -54,7 +54,13 @@ reason = "lockup latches where a chain passes from ring_clk to clk registers; th
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "outside reset pins, each taken through a two-stage synchronizer into clk and another into ring_clk"
+reason = "outside reset pins, each taken through a two-stage synchronizer into ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_delay*", "ring_rst_delay*", "u_sync_core_rst.stage_last*", "u_sync_ring_rst_core.stage_last*"]
+modes = ["func"]
+reason = "each reset from the ring node's view into clk, and from the core side back to the node, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -77,7 +83,7 @@ reason = "test_mode passes each raw reset pin around its synchronizers, so that 
 
 [[crossing]]
 scheme = "other"
-from = ["*.access_request*", "*.access_ack*", "*.access_write*", "*.access_address*", "*.access_data*", "*.access_rdata*"]
+from = ["*.access_request*", "*.access_ack*", "*.access_write*", "*.access_address*", "*.access_data*", "*.access_rdata*", "core_rst_delay*", "ring_rst_delay*", "u_sync_core_rst.stage_last*", "u_sync_ring_rst_core.stage_last*"]
 modes = ["shift", "capture"]
 reason = "the tester drives clk and ring_clk from one 100 MHz source in the scan modes, so these paths are timed as ordinary paths between related clocks"
 
