@@ -101,6 +101,7 @@ module txd_tb;
   int unsigned seed;
   real         period_ns;
   real         ring_offset_ns;
+  real         ring_stretch_ns;       // added once to the next low phase of ring_clk, to move its phase against clk
   longint      core_reset_rise_edge;  // ring edges at the last rise of rst_n
   bit          traffic_on;            // keep_traffic runs while this is set
 
@@ -121,6 +122,7 @@ module txd_tb;
     // an offset that is no multiple of the clk period keeps the two clocks' edges apart
     ring_offset_ns = 0.37 + 0.13 * real'(seed % 7);
     traffic_on = 0;
+    ring_stretch_ns = 0.0;
     core_reset_rise_edge = 0;
     clk = 1'b0;
     ring_clk = 1'b0;
@@ -132,6 +134,7 @@ module txd_tb;
     #(0.001);
     forever begin
       #(clk_period / 2.0);
+      note_edge(0);
       clk = 1'b1;
       #(clk_period / 2.0);
       clk = 1'b0;
@@ -143,10 +146,12 @@ module txd_tb;
     #(0.001);
     #(ring_offset_ns);
     forever begin
+      note_edge(1);
       ring_clk = 1'b1;
       #(ring_period / 2.0);
       ring_clk = 1'b0;
-      #(ring_period / 2.0);
+      #(ring_period / 2.0 + ring_stretch_ns);
+      ring_stretch_ns = 0.0;
     end
   end
 
@@ -187,36 +192,44 @@ module txd_tb;
 
   // RESETS
 
+  // The models apply rst_n where its window says that it surely acts (see txd_tb_quads.sv and txd_tb_ring.sv).
+  function automatic void drive_core_reset(logic value);
+    rst_n = value;
+    if (value) begin
+      reset_pin_rose(CORE_PIN);
+      core_reset_rise_edge = ring.edges;
+    end else begin
+      reset_pin_fell(CORE_PIN, test_mode);
+    end
+  endfunction
+
+  function automatic void drive_ring_reset(logic value);
+    ring_rst_n = value;
+    if (value) begin
+      reset_pin_rose(RING_PIN);
+      ring_reset_rise_edge = ring.edges;
+    end else begin
+      reset_pin_fell(RING_PIN, test_mode);
+    end
+  endfunction
+
+  // Both pulses change the pin just after a clock edge, so that the edge itself still samples the old level.
   task automatic core_reset_pulse(int low_cycles);
-    longint fall_cycle;
     @(posedge clk);
-    rst_n <= 1'b0;
-    core_reset_fall = $realtime;
-    core_reset_low = 1;
-    ring.core_entry_due = 1;
-    fall_cycle = cycle;
-    core_reset_model();
+    #(0.01);
+    drive_core_reset(1'b0);
     repeat (low_cycles) @(posedge clk);
-    rst_n <= 1'b1;
-    core_reset_rise = $realtime;
-    core_reset_rise_cycle = cycle;
-    core_reset_rise_edge = ring.edges;
-    core_reset_low = 0;
-    drop_start_cycle = fall_cycle;
-    drop_done_cycle = cycle;
-    core_reset_counts();
+    #(0.01);
+    drive_core_reset(1'b1);
   endtask
 
   task automatic ring_reset_pulse(int low_edges);
     @(posedge ring_clk);
-    ring_rst_n <= 1'b0;
-    ring_reset_fall_edge = ring.edges;
-    ring_reset_low = 1;
-    ring.ring_entry_due = 1;
+    #(0.01);
+    drive_ring_reset(1'b0);
     repeat (low_edges) @(posedge ring_clk);
-    ring_rst_n <= 1'b1;
-    ring_reset_rise_edge = ring.edges;
-    ring_reset_low = 0;
+    #(0.01);
+    drive_ring_reset(1'b1);
   endtask
 
   // SURFACES
@@ -2033,11 +2046,14 @@ module txd_tb;
       fork
         core_reset_pulse(random_range(48, 64));
         begin
-          // once the reset acts, the source holds one quad for the first ready cycle
+          // once the reset surely acts, the source holds one quad for the first ready cycle
+          @(negedge rst_n);
           @(posedge clk);
           source_queue.delete();
           source_tags.delete();
-          repeat (8) @(posedge clk);
+          while (core_act_due) begin
+            @(clk_edge);
+          end
           send_quad(txd_bench::quad_grid(9, random_below(64), random_below(64), 1), 0);
         end
         begin
@@ -2245,7 +2261,7 @@ module txd_tb;
           ring.exchange(2'd1, 8'h17, 32'h5A5A_0000 + r, 4'd1, reply);
           if (r % 3 == 2) begin
             // the result that waited through the reset is gone
-            while (ring_reset_low || ring.edges < ring_reset_rise_edge + 8) begin
+            while (reset_window[RING_PIN].low || ring.edges < ring_reset_rise_edge + 8) begin
               @(posedge ring_clk);
             end
             ring.exchange(2'd2, 8'h00, $urandom, 4'd0, reply);
@@ -3462,15 +3478,11 @@ module txd_tb;
 
     #(0.001);
     repeat (8) @(posedge ring_clk);
-    ring_rst_n <= 1'b1;
-    ring_reset_rise_edge = ring.edges;
-    ring_reset_low = 0;
+    #(0.01);
+    drive_ring_reset(1'b1);
     @(posedge clk);
-    rst_n <= 1'b1;
-    core_reset_rise = $realtime;
-    core_reset_rise_cycle = cycle;
-    core_reset_low = 0;
-    core_reset_counts();
+    #(0.01);
+    drive_core_reset(1'b1);
     repeat (12) @(posedge ring_clk);
 
     case (test)

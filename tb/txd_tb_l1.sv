@@ -82,6 +82,14 @@ module txd_tb_l1 (
       seed_process(4);
       seeded = 1;
     end
+    if (core_side(CORE_PIN, $realtime) == 2) begin
+      if (l1_req_valid === 1'b1) begin
+        fail("l1_req_valid high while the reset acts");
+      end
+      if (l1_ret_credit === 1'b1) begin
+        fail("l1_ret_credit high while the reset acts");
+      end
+    end
     if (!rst_n) begin
       if (high_samples > 0) begin
         credits_at_reset = credits;
@@ -97,6 +105,7 @@ module txd_tb_l1 (
       group_partial = 0;
       queue.delete();
       credits = 0;
+      beats_outstanding = 0;
       request_held = 0;
       returning = 0;
       credit_pulses = 0;
@@ -117,9 +126,6 @@ module txd_tb_l1 (
 
       // CREDITS
       if (l1_ret_credit === 1'b1) begin
-        if (high_samples <= 2) begin
-          fail("l1_ret_credit pulsed before the reset had ended");
-        end
         credits++;
         credit_pulses++;
         if (credit_pulses >= 2 && credit_pulses <= 4 && last_credit_cycle != cycle - 1) begin

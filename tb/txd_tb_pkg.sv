@@ -56,14 +56,140 @@ package txd_tb_pkg;
   longint cycle;                // clk rising edges so far
   real    clk_period;
   real    ring_period;
-  realtime core_reset_fall;     // rst_n driven low
-  realtime core_reset_rise;     // rst_n driven high
-  longint core_reset_rise_cycle;
-  bit     core_reset_low;
-  longint ring_reset_fall_edge; // ring_rst_n driven low at this ring edge
-  longint ring_reset_rise_edge;
-  bit     ring_reset_low;
+  longint ring_reset_rise_edge; // ring edges at the last rise of ring_rst_n
   bit     reset_acted;          // the first reset has acted, outputs are judged
+
+  localparam realtime NEVER = 1.0e18;
+  localparam int EDGE_HISTORY = 1024;
+  localparam int CORE_PIN = 0;   // rst_n
+  localparam int RING_PIN = 1;   // ring_rst_n
+
+  // the clock generators note each rising edge just before it, so every process that wakes on the edge finds it here
+  realtime clk_edge_time [EDGE_HISTORY];
+  realtime ring_edge_time [EDGE_HISTORY];
+  longint  clk_edges;
+  longint  ring_edges;
+
+  // Window of one reset pin, from the interface (Resets). Each bound is the time of a clock edge, or NEVER while
+  // that edge is still to come. The node refuses frames captured from refuse_first or refuse_sure on, and takes
+  // them again from take_first or take_last on. The core side starts to act at an edge from act_first to
+  // act_sure, and stops at an edge from end_first to end_last.
+  typedef struct {
+    bit      low;
+    bit      raw;          // test_mode was high at the fall, so the pin acted past its synchronizers
+    realtime fall;
+    realtime rise;
+    realtime refuse_first;
+    realtime refuse_sure;
+    realtime act_first;
+    realtime act_sure;
+    realtime end_first;
+    realtime end_last;
+    realtime take_first;
+    realtime take_last;
+  } reset_window_t;
+
+  reset_window_t reset_window [2];
+  bit            node_entry_due [2];  // the node model still has to apply this reset
+  bit            core_act_due;        // the core model still has to apply rst_n
+
+  // the n-th rising edge of one clock strictly after t
+  function automatic realtime edge_after(bit ring, realtime t, int n);
+    longint total;
+    longint k;
+    if (t >= NEVER) begin
+      return NEVER;
+    end
+    total = ring ? ring_edges : clk_edges;
+    k = total - 1;
+    while (k >= 0 && k > total - EDGE_HISTORY && (ring ? ring_edge_time[k % EDGE_HISTORY]
+                                                       : clk_edge_time[k % EDGE_HISTORY]) > t) begin
+      k--;
+    end
+    if (k + n >= total) begin
+      return NEVER;
+    end
+    return ring ? ring_edge_time[(k + n) % EDGE_HISTORY] : clk_edge_time[(k + n) % EDGE_HISTORY];
+  endfunction
+
+  function automatic void update_window(int p);
+    reset_window_t w;
+    w = reset_window[p];
+    if (w.refuse_first >= NEVER) w.refuse_first = edge_after(1, w.fall, w.raw ? 1 : 3);
+    if (w.refuse_sure >= NEVER) w.refuse_sure = edge_after(1, w.fall, w.raw ? 2 : 4);
+    if (w.act_first >= NEVER) w.act_first = w.raw ? w.fall : edge_after(0, edge_after(1, w.fall, 4), 2);
+    if (w.act_sure >= NEVER) w.act_sure = w.raw ? edge_after(0, w.fall, 1) : edge_after(0, edge_after(1, w.fall, 5), 3);
+    if (w.end_first >= NEVER) w.end_first = edge_after(0, edge_after(1, w.rise, 3), 2);
+    if (w.end_last >= NEVER) w.end_last = edge_after(0, edge_after(1, w.rise, 4), 3);
+    if (w.take_first >= NEVER) w.take_first = edge_after(1, w.end_first, 3);
+    if (w.take_last >= NEVER) w.take_last = edge_after(1, w.end_last, 4);
+    reset_window[p] = w;
+  endfunction
+
+  function automatic void note_edge(bit ring);
+    if (ring) begin
+      ring_edge_time[ring_edges % EDGE_HISTORY] = $realtime;
+      ring_edges++;
+    end else begin
+      clk_edge_time[clk_edges % EDGE_HISTORY] = $realtime;
+      clk_edges++;
+    end
+    update_window(CORE_PIN);
+    update_window(RING_PIN);
+  endfunction
+
+  // call as the pin changes
+  function automatic void reset_pin_fell(int p, bit raw);
+    reset_window_t w;
+    w.low = 1;
+    w.raw = raw;
+    w.fall = $realtime;
+    w.rise = NEVER;
+    w.refuse_first = NEVER;
+    w.refuse_sure = NEVER;
+    w.act_first = NEVER;
+    w.act_sure = NEVER;
+    w.end_first = NEVER;
+    w.end_last = NEVER;
+    w.take_first = NEVER;
+    w.take_last = NEVER;
+    reset_window[p] = w;
+    node_entry_due[p] = 1;
+    if (p == CORE_PIN) begin
+      core_act_due = 1;
+    end
+  endfunction
+
+  function automatic void reset_pin_rose(int p);
+    reset_window[p].low = 0;
+    reset_window[p].rise = $realtime;
+  endfunction
+
+  // The core side during the clk cycle that ends at the edge at time t: 0 out of reset, 1 either, 2 in reset.
+  function automatic int core_side(int p, realtime t);
+    reset_window_t w;
+    w = reset_window[p];
+    if (t > w.act_sure && t <= w.end_first) begin
+      return 2;
+    end
+    if ((t > w.act_first && t <= w.act_sure) || (t > w.end_first && t <= w.end_last)) begin
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // The node for a frame captured at the ring edge at time t: 0 normal, 1 either, 2 refusing.
+  function automatic int node_side(int p, realtime t);
+    reset_window_t w;
+    w = reset_window[p];
+    if (t >= w.refuse_sure && t < w.take_first) begin
+      return 2;
+    end
+    if ((t >= w.refuse_first && t < w.refuse_sure) || (t >= w.take_first && t < w.take_last)) begin
+      return 1;
+    end
+    return 0;
+  endfunction
 
   // L1 ACTIVITY
 
@@ -128,6 +254,7 @@ package txd_tb_pkg;
   logic [31:0] open_data;
   int          state_epoch;
   bit          write_stays_waiting;  // the bench keeps the core busy, so an open write cannot reach its write cycle
+  bit          write_must_land;      // the core is idle, so a write taken before the node refuses is performed
   bit          old_state_only;       // quads accepted before a descriptor write opens keep only the old state
 
   // counter zero points, in the units of each counter's lower and upper bench figure
@@ -197,14 +324,17 @@ package txd_tb_pkg;
     cycle = 0;
     clk_period = 1.0;
     ring_period = 4.0;
-    core_reset_fall = 0;
-    core_reset_rise = 0;
-    core_reset_rise_cycle = 0;
-    core_reset_low = 1;
-    ring_reset_fall_edge = 0;
     ring_reset_rise_edge = 0;
-    ring_reset_low = 1;
     reset_acted = 0;
+    clk_edges = 0;
+    ring_edges = 0;
+    for (int k = 0; k < EDGE_HISTORY; k++) begin
+      clk_edge_time[k] = NEVER;
+      ring_edge_time[k] = NEVER;
+    end
+    // both pins start low
+    reset_pin_fell(CORE_PIN, 0);
+    reset_pin_fell(RING_PIN, 0);
     last_request_cycle = 0;
     last_beat_cycle = 0;
     drop_start_cycle = 0;
@@ -215,6 +345,7 @@ package txd_tb_pkg;
     end
     state_epoch = 0;
     write_stays_waiting = 0;
+    write_must_land = 0;
     old_state_only = 0;
     for (int k = 0; k < HISTORY; k++) begin
       returned_at[k] = 0;

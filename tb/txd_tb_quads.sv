@@ -68,8 +68,8 @@ module txd_tb_quads (
 
   longint last_accept_cycle;
   longint last_ready_low_cycle;
-  int     low_samples;
-  int     high_samples;
+  int     high_samples;     // samples of rst_n high since it rose
+  int     core_state;       // core_side of rst_n in the cycle just ended
   bit     out_held;
   logic [127:0] out_held_texel;
   bit     ready_seen;
@@ -98,8 +98,8 @@ module txd_tb_quads (
     fill_count = 0;
     last_accept_cycle = -100;
     last_ready_low_cycle = 0;
-    low_samples = 0;
     high_samples = 0;
+    core_state = 0;
     out_held = 0;
     out_held_texel = '0;
     ready_seen = 1;
@@ -185,8 +185,7 @@ module txd_tb_quads (
       end
     end
     entry.eligible = entry.clean && earlier_clean && cycle - last_accept_cycle >= 4 && beats_outstanding == 0
-                     && cycle - last_beat_cycle >= 32 && !write_open && rst_n
-                     && cycle - core_reset_rise_cycle > 64;
+                     && cycle - last_beat_cycle >= 32 && !write_open && rst_n && high_samples > 64;
     entry.requests_at_accept = int'(group_requests + header_requests);
     entry.epoch_at_accept = state_epoch;
     last_accept_cycle = cycle;
@@ -278,10 +277,26 @@ module txd_tb_quads (
       seed_process(3);
       seeded = 1;
     end
-    low_samples = rst_n ? 0 : low_samples + 1;
     high_samples = rst_n ? high_samples + 1 : 0;
-    if (low_samples == 5) begin
+    core_state = core_side(CORE_PIN, $realtime);
+
+    // RESET ACTS
+    // From here the reset has surely acted: every quad in flight is gone, and so are the registers, the counters,
+    // the resident groups and the L1's requests.
+    if (core_act_due && core_state == 2) begin
+      core_act_due = 0;
       reset_acted = 1;
+      quads_dropped += board.size();
+      while (board.size() > 0) begin
+        entry = board.pop_front();
+        release_needs(entry);
+      end
+      out_held = 0;
+      ready_seen = 0;
+      core_reset_model();
+      core_reset_counts();
+      drop_start_cycle = cycle;
+      drop_done_cycle = cycle;
     end
 
     // either state for quads in flight when a descriptor write is taken
@@ -309,24 +324,13 @@ module txd_tb_quads (
     end
 
     // RESET WINDOWS
-    if (low_samples >= 5 || (rst_n && high_samples <= 2 && reset_acted)) begin
+    if (core_state == 2) begin
       if (quad_in_ready === 1'b1) begin
         fail("quad_in_ready high while the reset acts");
       end
       if (quad_out_valid === 1'b1) begin
         fail("quad_out_valid high while the reset acts");
       end
-    end
-    if (low_samples == 5) begin
-      quads_dropped += board.size();
-      while (board.size() > 0) begin
-        entry = board.pop_front();
-        release_needs(entry);
-      end
-      out_held = 0;
-    end
-    if (rst_n && high_samples == 1) begin
-      ready_seen = 0;
     end
     if (quad_in_ready === 1'b1 && !ready_seen) begin
       ready_seen = 1;
@@ -348,7 +352,7 @@ module txd_tb_quads (
     if (quad_out_valid === 1'b1 && board.size() > 0 && board[0].first_valid_cycle < 0) begin
       board[0].first_valid_cycle = cycle;
     end
-    if (out_held && low_samples == 0) begin
+    if (out_held && core_state == 0) begin
       if (quad_out_valid !== 1'b1) begin
         fail("quad_out_valid fell before its transfer");
       end else if (quad_out_texel !== out_held_texel) begin

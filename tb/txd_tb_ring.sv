@@ -21,7 +21,7 @@ module txd_tb_ring (
 
   localparam int READ_CYCLES = 6;   // taken answer to the read, 3 for the synchronizer and 3 to perform it
 
-  typedef enum int {IDLE, OPEN, MAYBE_WAITING} node_state_t;
+  typedef enum int {IDLE, OPEN} node_state_t;
 
   // SETTINGS
 
@@ -34,6 +34,7 @@ module txd_tb_ring (
   int          next_id;
   logic [47:0] replies [int];
   longint      reply_edge [int];
+  realtime     reply_time [int];   // the ring edge that captured the frame
   int          driving_id;
 
   bit          captured_valid;
@@ -45,6 +46,7 @@ module txd_tb_ring (
   bit          captured_core_entry;
   longint      captured_lower [4];   // counter bounds and clk cycle when the frame reached the node
   longint      captured_cycle;
+  realtime     captured_time;
   longint      edges;
 
   // NODE MODEL
@@ -58,8 +60,6 @@ module txd_tb_ring (
   realtime     open_time;      // ring edge of the taken answer
   bit          open_unsure;
   longint      lower_at_taken [4];
-  bit          ring_entry_due;    // a reset has fallen whose effect on the node model is still to be applied
-  bit          core_entry_due;
   int          accesses_since_reset;
 
   // FIGURES
@@ -95,6 +95,7 @@ module txd_tb_ring (
     captured_ring_entry = 0;
     captured_core_entry = 0;
     captured_cycle = 0;
+    captured_time = 0;
     for (int c = 0; c < 4; c++) begin
       captured_lower[c] = 0;
     end
@@ -107,8 +108,6 @@ module txd_tb_ring (
     open_cycle = 0;
     open_time = 0;
     open_unsure = 0;
-    ring_entry_due = 1;
-    core_entry_due = 1;
     accesses_since_reset = 0;
     for (int s = 0; s < 4; s++) begin
       answers_by_status[s] = 0;
@@ -214,6 +213,7 @@ module txd_tb_ring (
     answer_edge = reply_edge[id];
     replies.delete(id);
     reply_edge.delete(id);
+    reply_time.delete(id);
   endtask
 
   task automatic serve_poll(output logic [47:0] reply);
@@ -260,6 +260,7 @@ module txd_tb_ring (
         end
         replies.delete(ids[0]);
         reply_edge.delete(ids[0]);
+        reply_time.delete(ids[0]);
         void'(ids.pop_front());
       end
     end
@@ -267,6 +268,7 @@ module txd_tb_ring (
     foreach (ids[i]) begin
       replies.delete(ids[i]);
       reply_edge.delete(ids[i]);
+      reply_time.delete(ids[i]);
     end
     if (answer_edge < 0) begin
       fail("no ring frame was taken after the reset");
@@ -312,7 +314,7 @@ module txd_tb_ring (
     open_value = data;
     open_edge = edges;
     open_cycle = captured_cycle;
-    open_time = $realtime - ring_period;
+    open_time = captured_time;
     open_unsure = 0;
     for (int c = 0; c < 4; c++) begin
       lower_at_taken[c] = captured_lower[c];
@@ -450,7 +452,7 @@ module txd_tb_ring (
         end
       end
 
-      OPEN: begin
+      default: begin
         if (kind == POLL && status == DONE) begin
           if (open_kind == WRITE) begin
             if (reply[31:0] !== open_value) begin
@@ -478,46 +480,28 @@ module txd_tb_ring (
         end
       end
 
-      default: begin
-        if (kind == POLL && (status == REFUSED || status == DONE)) begin
-          state = IDLE;
-        end else if (kind != POLL && status == TAKEN) begin
-          open_access(kind, request[39:32], request[31:0]);
-        end else begin
-          fail($sformatf("%s: not an answer after a core reset", name));
-        end
-      end
     endcase
   endfunction
 
   // RESET WINDOWS
 
+  // A frame captured at this edge meets the node normally, either way, or refusing. Each reset is applied to the node
+  // model at the first capture at which the node surely refuses, or once its window has passed.
   function automatic void reset_windows(output bit strict, output bit maybe, output bit ring_entry,
                                         output bit core_entry);
-    bit ring_strict;
-    bit ring_maybe;
-    bit core_strict;
-    bit core_maybe;
-    realtime now;
-    now = $realtime;
-    ring_strict = ring_reset_low ? edges >= ring_reset_fall_edge + 4
-                                 : ring_reset_rise_edge > 0 && edges <= ring_reset_rise_edge + 2;
-    ring_maybe = ring_reset_low ? edges > ring_reset_fall_edge && edges < ring_reset_fall_edge + 4
-                                : ring_reset_rise_edge > 0 && edges > ring_reset_rise_edge + 2
-                                  && edges <= ring_reset_rise_edge + 6;
-    core_strict = core_reset_low ? now >= core_reset_fall + 4 * ring_period + 4 * clk_period
-                                 : core_reset_rise > 0 && now <= core_reset_rise + ring_period;
-    core_maybe = core_reset_low ? now > core_reset_fall && now < core_reset_fall + 4 * ring_period + 4 * clk_period
-                                : core_reset_rise > 0 && now > core_reset_rise + ring_period
-                                  && now <= core_reset_rise + 5 * ring_period + 6 * clk_period;
-    strict = ring_strict || core_strict;
-    maybe = !strict && (ring_maybe || core_maybe);
-    // A reset of the shortest width may end before its strict window opens; it is applied at the first edge
-    // after the pin rises, while the node's synchronizer still holds it.
-    ring_entry = ring_entry_due && (ring_reset_low ? ring_strict : 1'b1);
-    core_entry = core_entry_due && (core_reset_low ? core_strict : 1'b1);
-    if (ring_entry) ring_entry_due = 0;
-    if (core_entry) core_entry_due = 0;
+    int side [2];
+    bit entry [2];
+    for (int p = 0; p < 2; p++) begin
+      side[p] = node_side(p, $realtime);
+      entry[p] = node_entry_due[p] && (side[p] == 2 || (!reset_window[p].low && $realtime >= reset_window[p].take_last));
+      if (entry[p]) begin
+        node_entry_due[p] = 0;
+      end
+    end
+    strict = side[0] == 2 || side[1] == 2;
+    maybe = !strict && (side[0] == 1 || side[1] == 1);
+    core_entry = entry[CORE_PIN];
+    ring_entry = entry[RING_PIN];
   endfunction
 
   // MONITOR AND DRIVER
@@ -541,19 +525,19 @@ module txd_tb_ring (
       if (captured_ring_entry || captured_core_entry) begin
         accesses_since_reset = 0;
       end
-      if (captured_ring_entry) begin
-        if (state == OPEN && open_kind == WRITE && write_stays_waiting) begin
+      // A write that the node took before it refused reaches the core side well before the reset does. rst_n
+      // clears the registers anyway, so only ring_rst_n decides what the write left.
+      if (captured_ring_entry && state == OPEN && open_kind == WRITE) begin
+        if (write_stays_waiting) begin
           dropped_write();
-        end else if (state == OPEN && open_kind == WRITE) begin
+        end else if (write_must_land) begin
+          commit_write();
+        end else begin
           unsure_write();
         end
-        state = IDLE;
       end
-      if (captured_core_entry) begin
-        if (state != IDLE) begin
-          state = MAYBE_WAITING;
-        end
-        write_open = 0;
+      if (captured_ring_entry || captured_core_entry) begin
+        state = IDLE;
       end
       if (state == OPEN && (captured_strict || captured_maybe)) begin
         open_unsure = 1;
@@ -623,6 +607,7 @@ module txd_tb_ring (
         if (captured_id != 0) begin
           replies[captured_id] = (captured_frame[43:42] != ANSWER && captured_frame[47:44] == 4'd0) ? frame : passed;
           reply_edge[captured_id] = edges;
+          reply_time[captured_id] = captured_time;
         end
       end
     end
@@ -637,6 +622,7 @@ module txd_tb_ring (
     captured_ring_entry = ring_entry;
     captured_core_entry = core_entry;
     captured_cycle = cycle;
+    captured_time = $realtime;
     for (int c = 0; c < 4; c++) begin
       captured_lower[c] = counter_lower(c);
     end
