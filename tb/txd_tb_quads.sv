@@ -28,11 +28,11 @@ module txd_tb_quads (
     int                tag;
     longint            accept_cycle;
     longint            first_valid_cycle;
-    int                bank_cycles;
-    bit                clean;
+    int                bank_cycles;          // under the descriptors at its accept
+    bit                clean;                // one bank cycle under every state that it may see
     bit                eligible;
     int                requests_at_accept;
-    int                epoch_at_accept;
+    longint            ready_from;           // accept of the oldest quad in flight, itself included
     int                conflict_low;
     logic [37:0]       addresses [$];
     logic [37:0]       groups [$];
@@ -66,7 +66,6 @@ module txd_tb_quads (
 
   // STATE
 
-  longint last_accept_cycle;
   longint last_ready_low_cycle;
   int     high_samples;     // samples of rst_n high since it rose
   int     core_state;       // core_side of rst_n in the cycle just ended
@@ -96,7 +95,6 @@ module txd_tb_quads (
     fill_block_sum = 0;
     fill_block_max = 0;
     fill_count = 0;
-    last_accept_cycle = -100;
     last_ready_low_cycle = 0;
     high_samples = 0;
     core_state = 0;
@@ -154,13 +152,17 @@ module txd_tb_quads (
     if (int'(schedule.bank_cycles) - 1 < entry.conflict_low) begin
       entry.conflict_low = int'(schedule.bank_cycles) - 1;
     end
+    if (schedule.bank_cycles != 1) begin
+      entry.clean = 0;
+    end
     conflict_high += unsigned'(int'(schedule.bank_cycles) - 1);
   endfunction
 
   function automatic entry_t accept(logic [191:0] pixels, int tag);
     entry_t entry;
     schedule_t schedule;
-    bit earlier_clean;
+    bit ahead_clear;
+    int requests;
     descriptor_set_t set;
     set = txd_bench::committed_descriptors();
     entry.pixels = pixels;
@@ -169,26 +171,28 @@ module txd_tb_quads (
     entry.accept_cycle = cycle;
     entry.first_valid_cycle = -1;
     entry.conflict_low = 1000;
+    entry.clean = 1;
     add_choice(entry, set);
     if (write_open) begin
       add_choice(entry, txd_bench::pending_descriptors());
     end
     schedule = txd_ref::schedule_of(set, pixels);
     entry.bank_cycles = int'(schedule.bank_cycles);
-    entry.clean = schedule.bank_cycles == 1;
 
-    // a conflict-free hit into an empty front end counts toward the hit latency
-    earlier_clean = 1;
+    // HIT LATENCY CONDITIONS
+    // These stand for F, T and S being empty at the accept: every quad still in flight is a hit of one bank cycle
+    // and was accepted at least four cycles earlier, since a hit leaves S at the third edge after its accept, and
+    // no L1 request has been made since the oldest of them was accepted. The rest is judged at the output.
+    requests = int'(group_requests + header_requests);
+    ahead_clear = 1;
     foreach (board[i]) begin
-      if (!board[i].clean || board[i].accept_cycle > cycle - 4) begin
-        earlier_clean = 0;
+      if (!board[i].clean || board[i].accept_cycle > cycle - 4 || board[i].requests_at_accept != requests) begin
+        ahead_clear = 0;
       end
     end
-    entry.eligible = entry.clean && earlier_clean && cycle - last_accept_cycle >= 4 && beats_outstanding == 0
-                     && cycle - last_beat_cycle >= 32 && !write_open && rst_n && high_samples > 64;
-    entry.requests_at_accept = int'(group_requests + header_requests);
-    entry.epoch_at_accept = state_epoch;
-    last_accept_cycle = cycle;
+    entry.eligible = ahead_clear && beats_outstanding == 0;
+    entry.requests_at_accept = requests;
+    entry.ready_from = board.size() > 0 ? board[0].accept_cycle : cycle;
     quads_accepted++;
     return entry;
   endfunction
@@ -241,10 +245,10 @@ module txd_tb_quads (
       end
     end
 
+    // a hit fetches nothing, and nothing ahead of it waited at the output
     latency = int'(entry.first_valid_cycle - entry.accept_cycle) - 1;
-    entry.eligible = entry.eligible && last_ready_low_cycle < entry.accept_cycle - 16
-                     && entry.requests_at_accept == int'(group_requests + header_requests)
-                     && entry.epoch_at_accept == state_epoch;
+    entry.eligible = entry.eligible && entry.clean && last_ready_low_cycle <= entry.ready_from
+                     && entry.requests_at_accept == int'(group_requests + header_requests);
     if (entry.eligible) begin
       hit_latency_count++;
       if (latency > hit_latency_max) begin
