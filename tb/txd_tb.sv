@@ -143,6 +143,7 @@ module txd_tb;
   end
 
   initial begin
+    real stretch;
     #(0.001);
     #(ring_offset_ns);
     forever begin
@@ -150,8 +151,9 @@ module txd_tb;
       ring_clk = 1'b1;
       #(ring_period / 2.0);
       ring_clk = 1'b0;
-      #(ring_period / 2.0 + ring_stretch_ns);
+      stretch = ring_stretch_ns;
       ring_stretch_ns = 0.0;
+      #(ring_period / 2.0 + stretch);
     end
   end
 
@@ -2500,6 +2502,7 @@ module txd_tb;
     txd_wait::drained(200000);
     descriptor_write_in_flight();
     write_behind_fills();
+    hits_after_writes();
     check_counters();
     for (int c = 0; c < 4; c++) begin
       ring.write_register(8'(8'h48 + c), 0);
@@ -2766,6 +2769,158 @@ module txd_tb;
     end
     $display("descriptor writes behind fills: 16 size writes dropped, 32 base writes, %0d header lines at the new base, %0d mismatches, %0d cycles",
              moved, errors - errors_before, cycle - start_cycle);
+  endtask
+
+  // A conflict-free hit of surface 0, which is wholly resident, is accepted in each of the 20 clk cycles after the
+  // taken answer of a write that changes nothing the hit reads: a QUAD_COUNT clear, INVALIDATE with bit 0 clear, an
+  // unlisted address, and surface 2's SURFACE_BASE_LO written with its own value. Each write reaches a quiet core,
+  // so its hold on the request buffer is two cycles and every hit must be returned within 11 cycles and counted in
+  // the hit latency. Each sweep is made at two phases of ring_clk against clk, half a clk cycle apart.
+  task automatic hits_after_writes();
+    localparam int OFFSETS = 20;
+    localparam int PHASES = 2;
+    logic [7:0] address [4];
+    string name [4];
+    int layout;
+    int tag;
+    int x;
+    int y;
+    int latency;
+    int offset;
+    int most [4];
+    int counted;
+    int errors_before;
+    int trials;
+    int record;
+    string text [4];
+    longint sync_edge;
+    longint answer_edge;
+    longint period_ps;
+    longint until_ps;
+    longint accept_ps;
+    realtime answer_time;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [47:0] reply;
+    logic [191:0] pixels;
+    logic [1:0] status;
+    schedule_t schedule;
+    region_t regions [$];
+
+    address = '{8'h48, 8'h40, 8'h23, 8'h09};
+    name = '{"QUAD_COUNT clear", "write of INVALIDATE with bit 0 clear", "write to unlisted address 23",
+             "rewrite of SURFACE_BASE_LO of surface 2"};
+    errors_before = errors;
+    force_ready = 1;
+    layout = txd_bench::new_layout(32, 32, 0, 0);
+    set_surface(0, layout, 32, 32);
+    regions.push_back(txd_bench::group_region(0, 0, 0, 4, 4));
+    make_resident(regions);
+    ring.read_register(8'h09, value);
+    period_ps = longint'(clk_period * 1000.0 + 0.5);
+    counted = 0;
+    trials = 0;
+    for (int w = 0; w < 4; w++) begin
+      most[w] = 0;
+      text[w] = "";
+    end
+
+    for (int phase = 0; phase < PHASES; phase++) begin
+      for (int w = 0; w < 4; w++) begin
+        for (int k = 1; k <= OFFSETS; k++) begin
+          case (w)
+            0: data = $urandom;
+            1: data = $urandom & ~32'h1;
+            2: data = $urandom;
+            default: data = registers[8'h09];
+          endcase
+          x = 8 * random_range(0, 3) + random_range(0, 5);
+          y = 8 * random_range(0, 3) + random_range(0, 5);
+          pixels = txd_bench::quad_grid(0, x, y, 1);
+          schedule = txd_ref::schedule_of(txd_bench::committed_descriptors(), pixels);
+          if (schedule.bank_cycles != 1) begin
+            fail($sformatf("bench: quad %h of surface 0 takes %0d bank cycles, not 1", pixels, schedule.bank_cycles));
+          end
+          tag = 1000 + trials;
+          txd_wait::quiet(4);
+
+          // the frame is driven at the next ring edge and captured at the one after
+          @(ring_edge);
+          sync_edge = ring.edges;
+          answer_time = $realtime + 2.0 * ring_period;
+          fork
+            ring.send_frame(2'd1, address[w], data, 4'd0, reply, answer_edge);
+            begin
+              // the quad is offered after the edge two before the one that must accept it
+              forever begin
+                @(clk_edge);
+                until_ps = longint'($floor((answer_time - $realtime) * 1000.0 + 0.5));
+                if (longint'($floor(real'(until_ps) / real'(period_ps))) + longint'(k) == 2) begin
+                  send_quad(pixels, tag);
+                  break;
+                end
+              end
+            end
+          join
+          if (reply[41:40] != 2'd0 || answer_edge != sync_edge + 3) begin
+            fail($sformatf("bench: %s answered %0d at ring edge %0d, not taken at %0d", name[w], reply[41:40],
+                           answer_edge, sync_edge + 3));
+          end
+          ring.poll_to_end(status, value);
+          if (status != 2'd3) begin
+            fail($sformatf("%s: poll answered %0d, not done", name[w], status));
+          end
+          txd_wait::drained(1000);
+
+          record = -1;
+          for (int i = quads.history.size() - 1; i >= 0 && record < 0; i--) begin
+            if (quads.history[i].tag == tag) begin
+              record = i;
+            end
+          end
+          if (record < 0) begin
+            fail($sformatf("bench: the hit after the %s of trial %0d was not returned", name[w], trials));
+          end else begin
+            latency = int'(quads.history[record].first_valid_cycle - quads.history[record].accept_cycle) - 1;
+            accept_ps = longint'((edge_time_at[quads.history[record].accept_cycle % HISTORY] - answer_time) * 1000.0
+                                 + 0.5);
+            offset = accept_ps < 0 ? 0 : int'(accept_ps / period_ps) + 1;
+            if (offset != k) begin
+              fail($sformatf("bench: the hit after the %s was accepted %0d clk edges after the taken answer, not %0d",
+                             name[w], offset, k));
+            end
+            if (latency > 11) begin
+              fail($sformatf("%s, hit accepted %0d cycles after the taken answer at cycle %0d: %0d cycles, above 11",
+                             name[w], k, quads.history[record].accept_cycle, latency));
+            end
+            if (!quads.history[record].eligible) begin
+              fail($sformatf("%s, hit accepted %0d cycles after the taken answer at cycle %0d: not counted in the hit latency",
+                             name[w], k, quads.history[record].accept_cycle));
+            end else begin
+              counted++;
+            end
+            if (latency > most[w]) begin
+              most[w] = latency;
+            end
+            if (phase == 0) begin
+              text[w] = {text[w], $sformatf(" %0d", latency)};
+            end
+          end
+          trials++;
+        end
+      end
+      // half a clk cycle later against clk for the next sweep
+      @(ring_edge);
+      ring_stretch_ns = clk_period / 2.0;
+      repeat (2) @(ring_edge);
+    end
+
+    for (int w = 0; w < 4; w++) begin
+      $display("hits after a %s: at most %0d cycles, at offsets 1 to %0d of the first phase:%s", name[w], most[w],
+               OFFSETS, text[w]);
+    end
+    $display("hits after register writes: %0d trials at %0d phases, %0d counted in the hit latency, %0d mismatches",
+             trials, PHASES, counted, errors - errors_before);
   endtask
 
   task automatic run_invalidate();
