@@ -2005,6 +2005,9 @@ module txd_tb;
     regions.push_back(txd_bench::group_region(1, 4, 4, 4, 3));
     regions.push_back(txd_bench::group_region(2, 8, 12, 3, 4));
     probe(regions[0]);
+    accesses_at_reset_start(CORE_PIN);
+    set_surface(1, 1, 512, 512);
+    set_surface(2, 2, 256, 256);
 
     for (int r = 0; r < 4; r++) begin
       // random descriptors for the surfaces that no quad uses, for the reset to clear
@@ -2214,6 +2217,250 @@ module txd_tb;
     l1.latency_high = 30;
   endtask
 
+  // a time at least 50 ps from every edge of either clock, which move at their own periods from their last edges
+  function automatic realtime clear_of_edges(realtime t);
+    realtime last_clk;
+    realtime last_ring;
+    real since;
+    last_clk = clk_edge_time[(clk_edges - 1) % EDGE_HISTORY];
+    last_ring = ring_edge_time[(ring_edges - 1) % EDGE_HISTORY];
+    for (int tries = 0; tries < 20; tries++) begin
+      since = (t - last_clk) - clk_period * $floor((t - last_clk) / clk_period);
+      if (since > 0.05 && since < clk_period - 0.05) begin
+        since = (t - last_ring) - ring_period * $floor((t - last_ring) / ring_period);
+        if (since > 0.05 && since < ring_period - 0.05) begin
+          return t;
+        end
+      end
+      t += 0.1;
+    end
+    return t;
+  endfunction
+
+  // RESET STARTS
+  // With the core idle, frames to the node are captured at ring edges first to 4 after a reset pin falls, for first
+  // = 1 to 4, all reads or all writes of SURFACE_BASE_LO of surface 12, and the fall moves through four phases
+  // against ring_clk and clk. The node must answer as usual at the first two edges and refuse from the fourth, and it
+  // must take the first frame of a run that it takes again at the third or fourth ring edge after the core side's
+  // reset ends. Under rst_n the core side's reset is seen as quad_in_ready low, no frame may be taken from its fall
+  // to the third ring edge after its rise, and the registers are cleared, so only this order is checked. Under
+  // ring_rst_n every write answered taken must be performed: it must read back, and a quad of surface 12 must then
+  // fetch from the new base.
+  task automatic accesses_at_reset_start(int pin);
+    localparam int PHASES = 4;
+    string pin_name;
+    int original;
+    int made;
+    int resets;
+    int taken_before;
+    int writes_taken;
+    int refused_from [6];
+    int taken_again [6];
+    int errors_before;
+    int j;
+    bit write;
+    bit write_taken;
+    logic [31:0] data;
+    logic [31:0] written;
+    logic [31:0] value;
+    logic [1:0] status;
+    logic [37:0] base;
+    logic [47:0] frames [$];
+    logic [47:0] answers [$];
+    realtime times [$];
+    realtime fall_time;
+    realtime rise_time;
+    realtime ready_fell;
+    realtime ready_rose;
+    realtime taken_time;
+    realtime fell_least;
+    realtime fell_most;
+    realtime rose_least;
+    realtime rose_most;
+    longint answer_edge;
+    region_t region;
+    bit forced;
+
+    pin_name = pin == CORE_PIN ? "rst_n" : "ring_rst_n";
+    errors_before = errors;
+    forced = force_ready;
+    force_ready = 1;
+    original = txd_bench::layout_of(txd_bench::committed_descriptors()[12].base,
+                                    txd_bench::committed_descriptors()[12].header_pitch);
+    if (pin == RING_PIN && original < 0) begin
+      fail("bench: surface 12 has no layout to move from");
+    end
+    region = txd_bench::group_region(12, 0, 0, 4, 4);
+    made = 0;
+    resets = 0;
+    taken_before = 0;
+    writes_taken = 0;
+    fell_least = NEVER;
+    fell_most = 0;
+    rose_least = NEVER;
+    rose_most = 0;
+    for (int k = 0; k < 6; k++) begin
+      refused_from[k] = 0;
+      taken_again[k] = 0;
+    end
+
+    for (int phase = 0; phase < PHASES; phase++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int first = 1; first <= 4; first++) begin
+          write = kind == 0;
+          txd_wait::quiet(4);
+          write_must_land = pin == RING_PIN;
+
+          // FRAMES
+          // Only the first frame of a run can be taken, since the node is idle before it. Under ring_rst_n a write
+          // there moves surface 12 to a new layout, so that a quad can show that it was performed.
+          frames.delete();
+          written = '0;
+          for (j = first; j <= 4; j++) begin
+            data = $urandom;
+            if (write && j == first && pin == RING_PIN && original >= 0) begin
+              base = layouts[original].base;
+              base[31:24] = 8'(1 + made);
+              base[23:0] = 24'($urandom);
+              void'(txd_bench::add_layout(base, layouts[original].pitch_code, layouts[original].tile_rows,
+                                          38'(layouts[original].tile_rows * layouts[original].lines_per_row)
+                                          + 38'(random_range(16, 4096)), 0, 0));
+              made++;
+              data = base[31:0];
+            end
+            if (j == first) begin
+              written = data;
+            end
+            frames.push_back(ring.make_frame(write ? 2'd1 : 2'd0, 8'h31, data, 2'd0, 4'd0));
+          end
+
+          // PULSE
+          // The run is pushed after ring edge first - 2, counted from the last edge before the fall.
+          @(ring_edge);
+          fall_time = clear_of_edges($realtime + ring_period + real'(phase) * ring_period / 4.0
+                                     + real'(phase + 1) * clk_period / 5.0);
+          rise_time = clear_of_edges(fall_time + 16.0 + 8.0 * random_real());
+          fork
+            begin
+              #(fall_time - $realtime);
+              if (pin == CORE_PIN) drive_core_reset(1'b0); else drive_ring_reset(1'b0);
+              #(rise_time - $realtime);
+              if (pin == CORE_PIN) drive_core_reset(1'b1); else drive_ring_reset(1'b1);
+            end
+            begin
+              repeat (first - 1) @(ring_edge);
+              ring.send_run(frames, answers, times);
+
+              // ORDER
+              write_taken = 0;
+              foreach (answers[i]) begin
+                j = first + i;
+                status = answers[i][41:40];
+                if (times[i] != edge_after(1, fall_time, j)) begin
+                  fail($sformatf("bench: frame %0d of the run after %s fell was not captured at ring edge %0d", i,
+                                 pin_name, j));
+                end
+                if (j <= 2 && status == 2'd2) begin
+                  fail($sformatf("%s: frame %h refused at ring edge %0d after the pin fell, before the third",
+                                 pin_name, frames[i], j));
+                end
+                if (j >= 4 && status != 2'd2) begin
+                  fail($sformatf("%s: frame %h answered %0d at ring edge %0d after the pin fell, not refused",
+                                 pin_name, frames[i], status, j));
+                end
+                if (status == 2'd2 && (i == 0 || answers[i - 1][41:40] != 2'd2)) begin
+                  refused_from[j]++;
+                end
+                if (status == 2'd0) begin
+                  taken_before++;
+                  write_taken = write;
+                  if (pin == CORE_PIN && quads.ready_fell_time > fall_time && times[i] > quads.ready_fell_time) begin
+                    fail($sformatf("rst_n: frame %h taken at ring edge %0d after the pin fell, %0.3f ns after quad_in_ready fell",
+                                   frames[i], j, times[i] - quads.ready_fell_time));
+                  end
+                end
+              end
+              ring.first_taken(2'd0, 8'h31, $urandom, answer_edge);
+            end
+          join
+          resets++;
+          taken_time = ring.first_taken_time;
+          ready_fell = quads.ready_fell_time;
+          ready_rose = quads.ready_rose_time;
+
+          // WRITES TAKEN
+          // The frame that the node takes first after the reset reads the register back.
+          ring.poll_to_end(status, value);
+          write_must_land = 0;
+          if (pin == RING_PIN && write_taken) begin
+            writes_taken++;
+            if (status != 2'd3 || value !== written) begin
+              fail($sformatf("ring_rst_n: write of %h to SURFACE_BASE_LO of surface 12, taken at ring edge %0d after the pin fell, was not performed (status %0d, %h read)",
+                             written, first, status, value));
+            end
+          end
+
+          // WINDOWS
+          if (pin == CORE_PIN) begin
+            if (!(ready_fell > fall_time && ready_rose > ready_fell)) begin
+              fail($sformatf("rst_n: quad_in_ready did not fall and rise again with the core idle (fell at %0t, rose at %0t, pin at %0t)",
+                             ready_fell, ready_rose, fall_time));
+            end else begin
+              if (ready_fell < reset_window[CORE_PIN].act_first || ready_fell > reset_window[CORE_PIN].act_sure) begin
+                fail($sformatf("rst_n: quad_in_ready fell %0.3f ns after the pin, outside %0.3f to %0.3f", ready_fell - fall_time,
+                               reset_window[CORE_PIN].act_first - fall_time, reset_window[CORE_PIN].act_sure - fall_time));
+              end
+              if (ready_rose < reset_window[CORE_PIN].end_first || ready_rose > reset_window[CORE_PIN].end_last) begin
+                fail($sformatf("rst_n: quad_in_ready rose %0.3f ns after the pin, outside %0.3f to %0.3f", ready_rose - rise_time,
+                               reset_window[CORE_PIN].end_first - rise_time, reset_window[CORE_PIN].end_last - rise_time));
+              end
+              if (taken_time < edge_after(1, ready_rose, 3)) begin
+                fail($sformatf("rst_n: frame taken %0.3f ns after quad_in_ready rose, before the third ring edge",
+                               taken_time - ready_rose));
+              end else if (taken_time > edge_after(1, ready_rose, 4)) begin
+                fail($sformatf("rst_n: first frame taken %0.3f ns after quad_in_ready rose, after the fourth ring edge",
+                               taken_time - ready_rose));
+              end
+              for (int k = 1; k <= 5; k++) begin
+                if (taken_time == edge_after(1, ready_rose, k)) taken_again[k]++;
+              end
+              if (ready_fell - fall_time < fell_least) fell_least = ready_fell - fall_time;
+              if (ready_fell - fall_time > fell_most) fell_most = ready_fell - fall_time;
+              if (ready_rose - rise_time < rose_least) rose_least = ready_rose - rise_time;
+              if (ready_rose - rise_time > rose_most) rose_most = ready_rose - rise_time;
+            end
+          end else begin
+            if (taken_time < reset_window[RING_PIN].take_first || taken_time > reset_window[RING_PIN].take_last) begin
+              fail($sformatf("ring_rst_n: first frame taken again %0.3f ns after the pin rose, outside %0.3f to %0.3f",
+                             taken_time - rise_time, reset_window[RING_PIN].take_first - rise_time,
+                             reset_window[RING_PIN].take_last - rise_time));
+            end
+            for (int k = 1; k <= 5; k++) begin
+              if (taken_time == edge_after(1, reset_window[RING_PIN].end_first, k)) taken_again[k]++;
+            end
+          end
+
+          // the new base in use
+          if (pin == RING_PIN && write_taken) begin
+            send_quad(txd_bench::quad_clean(region), 0);
+            txd_wait::drained(4000);
+          end
+        end
+      end
+    end
+    $display("%s with frames from each of ring edges 1 to 4 after the fall: %0d resets, %0d frames taken before the node refused, refused from edge 1 to 4 in %0d, %0d, %0d and %0d",
+             pin_name, resets, taken_before, refused_from[1], refused_from[2], refused_from[3], refused_from[4]);
+    if (pin == CORE_PIN) begin
+      $display("rst_n with the core idle: quad_in_ready fell %0.3f to %0.3f ns after the pin and rose %0.3f to %0.3f ns after its rise; first frame taken at ring edge 3 or 4 after that in %0d and %0d resets",
+               fell_least, fell_most, rose_least, rose_most, taken_again[3], taken_again[4]);
+    end else begin
+      $display("ring_rst_n: %0d writes taken before the node refused, each read back; first frame taken at ring edge 3 or 4 after the earliest end of the core side's reset in %0d and %0d resets",
+               writes_taken, taken_again[3], taken_again[4]);
+    end
+    $display("%s with frames from each of ring edges 1 to 4 after the fall: %0d mismatches", pin_name, errors - errors_before);
+    force_ready = forced;
+  endtask
+
   task automatic run_ring_reset();
     region_t regions [$];
     logic [47:0] reply;
@@ -2229,6 +2476,7 @@ module txd_tb;
     regions.push_back(txd_bench::group_region(10, 4, 4, 4, 3));
     regions.push_back(txd_bench::group_region(11, 8, 12, 3, 4));
     probe(regions[0]);
+    accesses_at_reset_start(RING_PIN);
     ring.background_percent = 30;
     traffic_on = 1;
     fork

@@ -69,6 +69,9 @@ module txd_tb_quads (
   longint last_ready_low_cycle;
   int     high_samples;     // samples of rst_n high since it rose
   int     core_state;       // core_side of rst_n in the cycle just ended
+  realtime ready_fell_time; // the clk edges after which quad_in_ready last fell and rose
+  realtime ready_rose_time;
+  bit     ready_sampled;
   bit     out_held;
   logic [127:0] out_held_texel;
   bit     ready_seen;
@@ -98,6 +101,9 @@ module txd_tb_quads (
     last_ready_low_cycle = 0;
     high_samples = 0;
     core_state = 0;
+    ready_fell_time = 0;
+    ready_rose_time = 0;
+    ready_sampled = 0;
     out_held = 0;
     out_held_texel = '0;
     ready_seen = 1;
@@ -336,6 +342,13 @@ module txd_tb_quads (
         fail("quad_out_valid high while the reset acts");
       end
     end
+    if (reset_acted && ready_sampled && quad_in_ready === 1'b0) begin
+      ready_fell_time = clk_edge_time[(clk_edges - 2) % EDGE_HISTORY];
+    end
+    if (reset_acted && !ready_sampled && quad_in_ready === 1'b1) begin
+      ready_rose_time = clk_edge_time[(clk_edges - 2) % EDGE_HISTORY];
+    end
+    ready_sampled = quad_in_ready === 1'b1;
     if (quad_in_ready === 1'b1 && !ready_seen) begin
       ready_seen = 1;
       first_ready_samples = high_samples;

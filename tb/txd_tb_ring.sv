@@ -36,6 +36,7 @@ module txd_tb_ring (
   longint      reply_edge [int];
   realtime     reply_time [int];   // the ring edge that captured the frame
   int          driving_id;
+  realtime     first_taken_time;   // capture edge of the frame that first_taken found
 
   bit          captured_valid;
   logic [47:0] captured_frame;
@@ -87,6 +88,7 @@ module txd_tb_ring (
     background_percent = 0;
     next_id = 1;
     driving_id = 0;
+    first_taken_time = 0;
     captured_valid = 0;
     captured_frame = '0;
     captured_id = 0;
@@ -241,6 +243,39 @@ module txd_tb_ring (
     fail($sformatf("ring access to register %h never taken", job.address));
   endtask
 
+  // Frames to this node driven at consecutive ring edges from the next one, outside the job server, which must be
+  // idle. Gives each answer and the time of the ring edge that captured its frame.
+  task automatic send_run(logic [47:0] frames [$], output logic [47:0] answers [$], output realtime times [$]);
+    int ids [$];
+    int waited;
+    answers.delete();
+    times.delete();
+    foreach (frames[i]) begin
+      ids.push_back(next_id);
+      to_send.push_back(frames[i]);
+      to_send_id.push_back(next_id);
+      next_id++;
+    end
+    waited = 0;
+    while (!replies.exists(ids[ids.size() - 1]) && waited < 200) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    foreach (ids[i]) begin
+      if (!replies.exists(ids[i])) begin
+        fail($sformatf("ring frame %0d never came back", ids[i]));
+        answers.push_back('0);
+        times.push_back(NEVER);
+      end else begin
+        answers.push_back(replies[ids[i]]);
+        times.push_back(reply_time[ids[i]]);
+        replies.delete(ids[i]);
+        reply_edge.delete(ids[i]);
+        reply_time.delete(ids[i]);
+      end
+    end
+  endtask
+
   task automatic serve_first(ring_job_t job, output logic [47:0] reply, output longint answer_edge);
     int ids [$];
     int id;
@@ -257,6 +292,7 @@ module txd_tb_ring (
         if (replies[ids[0]][41:40] == TAKEN && answer_edge < 0) begin
           answer_edge = reply_edge[ids[0]];
           reply = replies[ids[0]];
+          first_taken_time = reply_time[ids[0]];
         end
         replies.delete(ids[0]);
         reply_edge.delete(ids[0]);
