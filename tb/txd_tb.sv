@@ -119,7 +119,7 @@ module txd_tb;
     run_seed = seed;
     clk_period = period_ns;
     ring_period = 4.0;
-    // an offset that is no multiple of the clk period keeps the two clocks' edges apart
+    // the offset moves ring_clk's edges against clk's from seed to seed, and at seeds 1 and 8 they coincide
     ring_offset_ns = 0.37 + 0.13 * real'(seed % 7);
     traffic_on = 0;
     ring_stretch_ns = 0.0;
@@ -2238,14 +2238,10 @@ module txd_tb;
   endfunction
 
   // RESET STARTS
-  // With the core idle, frames to the node are captured at ring edges first to 4 after a reset pin falls, for first
-  // = 1 to 4, all reads or all writes of SURFACE_BASE_LO of surface 12, and the fall moves through four phases
-  // against ring_clk and clk. The node must answer as usual at the first two edges and refuse from the fourth, and it
-  // must take the first frame of a run that it takes again at the third or fourth ring edge after the core side's
-  // reset ends. Under rst_n the core side's reset is seen as quad_in_ready low, no frame may be taken from its fall
-  // to the third ring edge after its rise, and the registers are cleared, so only this order is checked. Under
-  // ring_rst_n every write answered taken must be performed: it must read back, and a quad of surface 12 must then
-  // fetch from the new base.
+  // With the core idle, frames to the node are captured at ring edges first to 4 after a reset pin falls, all reads
+  // or all writes of surface 12's SURFACE_BASE_LO, with the fall at four phases against both clocks. Under rst_n,
+  // quad_in_ready shows the core side's reset, and no frame may be taken from its fall to the third ring edge after
+  // its rise. Under ring_rst_n every write answered taken must read back, and a quad must use it.
   task automatic accesses_at_reset_start(int pin);
     localparam int PHASES = 4;
     string pin_name;

@@ -488,7 +488,7 @@ module txd_tb_ring (
         end
       end
 
-      default: begin
+      OPEN: begin
         if (kind == POLL && status == DONE) begin
           if (open_kind == WRITE) begin
             if (reply[31:0] !== open_value) begin
@@ -515,7 +515,6 @@ module txd_tb_ring (
           fail($sformatf("%s: not an answer for an open access", name));
         end
       end
-
     endcase
   endfunction
 
