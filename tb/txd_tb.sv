@@ -101,6 +101,7 @@ module txd_tb;
   int unsigned seed;
   real         period_ns;
   real         ring_offset_ns;
+  real         ring_stretch_ns;       // added once to the next low phase of ring_clk, to move its phase against clk
   longint      core_reset_rise_edge;  // ring edges at the last rise of rst_n
   bit          traffic_on;            // keep_traffic runs while this is set
 
@@ -118,9 +119,10 @@ module txd_tb;
     run_seed = seed;
     clk_period = period_ns;
     ring_period = 4.0;
-    // an offset that is no multiple of the clk period keeps the two clocks' edges apart
+    // the offset moves ring_clk's edges against clk's from seed to seed, and at seeds 1 and 8 they coincide
     ring_offset_ns = 0.37 + 0.13 * real'(seed % 7);
     traffic_on = 0;
+    ring_stretch_ns = 0.0;
     core_reset_rise_edge = 0;
     clk = 1'b0;
     ring_clk = 1'b0;
@@ -132,6 +134,7 @@ module txd_tb;
     #(0.001);
     forever begin
       #(clk_period / 2.0);
+      note_edge(0);
       clk = 1'b1;
       #(clk_period / 2.0);
       clk = 1'b0;
@@ -140,13 +143,17 @@ module txd_tb;
   end
 
   initial begin
+    real stretch;
     #(0.001);
     #(ring_offset_ns);
     forever begin
+      note_edge(1);
       ring_clk = 1'b1;
       #(ring_period / 2.0);
       ring_clk = 1'b0;
-      #(ring_period / 2.0);
+      stretch = ring_stretch_ns;
+      ring_stretch_ns = 0.0;
+      #(ring_period / 2.0 + stretch);
     end
   end
 
@@ -187,36 +194,44 @@ module txd_tb;
 
   // RESETS
 
+  // The models apply rst_n where its window says that it surely acts (see txd_tb_quads.sv and txd_tb_ring.sv).
+  function automatic void drive_core_reset(logic value);
+    rst_n = value;
+    if (value) begin
+      reset_pin_rose(CORE_PIN);
+      core_reset_rise_edge = ring.edges;
+    end else begin
+      reset_pin_fell(CORE_PIN, test_mode);
+    end
+  endfunction
+
+  function automatic void drive_ring_reset(logic value);
+    ring_rst_n = value;
+    if (value) begin
+      reset_pin_rose(RING_PIN);
+      ring_reset_rise_edge = ring.edges;
+    end else begin
+      reset_pin_fell(RING_PIN, test_mode);
+    end
+  endfunction
+
+  // Both pulses change the pin just after a clock edge, so that the edge itself still samples the old level.
   task automatic core_reset_pulse(int low_cycles);
-    longint fall_cycle;
     @(posedge clk);
-    rst_n <= 1'b0;
-    core_reset_fall = $realtime;
-    core_reset_low = 1;
-    ring.core_entry_due = 1;
-    fall_cycle = cycle;
-    core_reset_model();
+    #(0.01);
+    drive_core_reset(1'b0);
     repeat (low_cycles) @(posedge clk);
-    rst_n <= 1'b1;
-    core_reset_rise = $realtime;
-    core_reset_rise_cycle = cycle;
-    core_reset_rise_edge = ring.edges;
-    core_reset_low = 0;
-    drop_start_cycle = fall_cycle;
-    drop_done_cycle = cycle;
-    core_reset_counts();
+    #(0.01);
+    drive_core_reset(1'b1);
   endtask
 
   task automatic ring_reset_pulse(int low_edges);
     @(posedge ring_clk);
-    ring_rst_n <= 1'b0;
-    ring_reset_fall_edge = ring.edges;
-    ring_reset_low = 1;
-    ring.ring_entry_due = 1;
+    #(0.01);
+    drive_ring_reset(1'b0);
     repeat (low_edges) @(posedge ring_clk);
-    ring_rst_n <= 1'b1;
-    ring_reset_rise_edge = ring.edges;
-    ring_reset_low = 0;
+    #(0.01);
+    drive_ring_reset(1'b1);
   endtask
 
   // SURFACES
@@ -1990,6 +2005,9 @@ module txd_tb;
     regions.push_back(txd_bench::group_region(1, 4, 4, 4, 3));
     regions.push_back(txd_bench::group_region(2, 8, 12, 3, 4));
     probe(regions[0]);
+    accesses_at_reset_start(CORE_PIN);
+    set_surface(1, 1, 512, 512);
+    set_surface(2, 2, 256, 256);
 
     for (int r = 0; r < 4; r++) begin
       // random descriptors for the surfaces that no quad uses, for the reset to clear
@@ -2033,11 +2051,14 @@ module txd_tb;
       fork
         core_reset_pulse(random_range(48, 64));
         begin
-          // once the reset acts, the source holds one quad for the first ready cycle
+          // once the reset surely acts, the source holds one quad for the first ready cycle
+          @(negedge rst_n);
           @(posedge clk);
           source_queue.delete();
           source_tags.delete();
-          repeat (8) @(posedge clk);
+          while (core_act_due) begin
+            @(clk_edge);
+          end
           send_quad(txd_bench::quad_grid(9, random_below(64), random_below(64), 1), 0);
         end
         begin
@@ -2196,6 +2217,246 @@ module txd_tb;
     l1.latency_high = 30;
   endtask
 
+  // a time at least 50 ps from every edge of either clock, which move at their own periods from their last edges
+  function automatic realtime clear_of_edges(realtime t);
+    realtime last_clk;
+    realtime last_ring;
+    real since;
+    last_clk = clk_edge_time[(clk_edges - 1) % EDGE_HISTORY];
+    last_ring = ring_edge_time[(ring_edges - 1) % EDGE_HISTORY];
+    for (int tries = 0; tries < 20; tries++) begin
+      since = (t - last_clk) - clk_period * $floor((t - last_clk) / clk_period);
+      if (since > 0.05 && since < clk_period - 0.05) begin
+        since = (t - last_ring) - ring_period * $floor((t - last_ring) / ring_period);
+        if (since > 0.05 && since < ring_period - 0.05) begin
+          return t;
+        end
+      end
+      t += 0.1;
+    end
+    return t;
+  endfunction
+
+  // RESET STARTS
+  // With the core idle, frames to the node are captured at ring edges first to 4 after a reset pin falls, all reads
+  // or all writes of surface 12's SURFACE_BASE_LO, with the fall at four phases against both clocks. Under rst_n,
+  // quad_in_ready shows the core side's reset, and no frame may be taken from its fall to the third ring edge after
+  // its rise. Under ring_rst_n every write answered taken must read back, and a quad must use it.
+  task automatic accesses_at_reset_start(int pin);
+    localparam int PHASES = 4;
+    string pin_name;
+    int original;
+    int made;
+    int resets;
+    int taken_before;
+    int writes_taken;
+    int refused_from [6];
+    int taken_again [6];
+    int errors_before;
+    int j;
+    bit write;
+    bit write_taken;
+    logic [31:0] data;
+    logic [31:0] written;
+    logic [31:0] value;
+    logic [1:0] status;
+    logic [37:0] base;
+    logic [47:0] frames [$];
+    logic [47:0] answers [$];
+    realtime times [$];
+    realtime fall_time;
+    realtime rise_time;
+    realtime ready_fell;
+    realtime ready_rose;
+    realtime taken_time;
+    realtime fell_least;
+    realtime fell_most;
+    realtime rose_least;
+    realtime rose_most;
+    longint answer_edge;
+    region_t region;
+    bit forced;
+
+    pin_name = pin == CORE_PIN ? "rst_n" : "ring_rst_n";
+    errors_before = errors;
+    forced = force_ready;
+    force_ready = 1;
+    original = txd_bench::layout_of(txd_bench::committed_descriptors()[12].base,
+                                    txd_bench::committed_descriptors()[12].header_pitch);
+    if (pin == RING_PIN && original < 0) begin
+      fail("bench: surface 12 has no layout to move from");
+    end
+    region = txd_bench::group_region(12, 0, 0, 4, 4);
+    made = 0;
+    resets = 0;
+    taken_before = 0;
+    writes_taken = 0;
+    fell_least = NEVER;
+    fell_most = 0;
+    rose_least = NEVER;
+    rose_most = 0;
+    for (int k = 0; k < 6; k++) begin
+      refused_from[k] = 0;
+      taken_again[k] = 0;
+    end
+
+    for (int phase = 0; phase < PHASES; phase++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int first = 1; first <= 4; first++) begin
+          write = kind == 0;
+          txd_wait::quiet(4);
+          write_must_land = pin == RING_PIN;
+
+          // FRAMES
+          // Only the first frame of a run can be taken, since the node is idle before it. Under ring_rst_n a write
+          // there moves surface 12 to a new layout, so that a quad can show that it was performed.
+          frames.delete();
+          written = '0;
+          for (j = first; j <= 4; j++) begin
+            data = $urandom;
+            if (write && j == first && pin == RING_PIN && original >= 0) begin
+              base = layouts[original].base;
+              base[31:24] = 8'(1 + made);
+              base[23:0] = 24'($urandom);
+              void'(txd_bench::add_layout(base, layouts[original].pitch_code, layouts[original].tile_rows,
+                                          38'(layouts[original].tile_rows * layouts[original].lines_per_row)
+                                          + 38'(random_range(16, 4096)), 0, 0));
+              made++;
+              data = base[31:0];
+            end
+            if (j == first) begin
+              written = data;
+            end
+            frames.push_back(ring.make_frame(write ? 2'd1 : 2'd0, 8'h31, data, 2'd0, 4'd0));
+          end
+
+          // PULSE
+          // The run is pushed after ring edge first - 2, counted from the last edge before the fall.
+          @(ring_edge);
+          fall_time = clear_of_edges($realtime + ring_period + real'(phase) * ring_period / 4.0
+                                     + real'(phase + 1) * clk_period / 5.0);
+          rise_time = clear_of_edges(fall_time + 16.0 + 8.0 * random_real());
+          fork
+            begin
+              #(fall_time - $realtime);
+              if (pin == CORE_PIN) drive_core_reset(1'b0); else drive_ring_reset(1'b0);
+              #(rise_time - $realtime);
+              if (pin == CORE_PIN) drive_core_reset(1'b1); else drive_ring_reset(1'b1);
+            end
+            begin
+              repeat (first - 1) @(ring_edge);
+              ring.send_run(frames, answers, times);
+
+              // ORDER
+              write_taken = 0;
+              foreach (answers[i]) begin
+                j = first + i;
+                status = answers[i][41:40];
+                if (times[i] != edge_after(1, fall_time, j)) begin
+                  fail($sformatf("bench: frame %0d of the run after %s fell was not captured at ring edge %0d", i,
+                                 pin_name, j));
+                end
+                if (j <= 2 && status == 2'd2) begin
+                  fail($sformatf("%s: frame %h refused at ring edge %0d after the pin fell, before the third",
+                                 pin_name, frames[i], j));
+                end
+                if (j >= 4 && status != 2'd2) begin
+                  fail($sformatf("%s: frame %h answered %0d at ring edge %0d after the pin fell, not refused",
+                                 pin_name, frames[i], status, j));
+                end
+                if (status == 2'd2 && (i == 0 || answers[i - 1][41:40] != 2'd2)) begin
+                  refused_from[j]++;
+                end
+                if (status == 2'd0) begin
+                  taken_before++;
+                  write_taken = write;
+                  if (pin == CORE_PIN && quads.ready_fell_time > fall_time && times[i] > quads.ready_fell_time) begin
+                    fail($sformatf("rst_n: frame %h taken at ring edge %0d after the pin fell, %0.3f ns after quad_in_ready fell",
+                                   frames[i], j, times[i] - quads.ready_fell_time));
+                  end
+                end
+              end
+              ring.first_taken(2'd0, 8'h31, $urandom, answer_edge);
+            end
+          join
+          resets++;
+          taken_time = ring.first_taken_time;
+          ready_fell = quads.ready_fell_time;
+          ready_rose = quads.ready_rose_time;
+
+          // WRITES TAKEN
+          // The frame that the node takes first after the reset reads the register back.
+          ring.poll_to_end(status, value);
+          write_must_land = 0;
+          if (pin == RING_PIN && write_taken) begin
+            writes_taken++;
+            if (status != 2'd3 || value !== written) begin
+              fail($sformatf("ring_rst_n: write of %h to SURFACE_BASE_LO of surface 12, taken at ring edge %0d after the pin fell, was not performed (status %0d, %h read)",
+                             written, first, status, value));
+            end
+          end
+
+          // WINDOWS
+          if (pin == CORE_PIN) begin
+            if (!(ready_fell > fall_time && ready_rose > ready_fell)) begin
+              fail($sformatf("rst_n: quad_in_ready did not fall and rise again with the core idle (fell at %0t, rose at %0t, pin at %0t)",
+                             ready_fell, ready_rose, fall_time));
+            end else begin
+              if (ready_fell < reset_window[CORE_PIN].act_first || ready_fell > reset_window[CORE_PIN].act_sure) begin
+                fail($sformatf("rst_n: quad_in_ready fell %0.3f ns after the pin, outside %0.3f to %0.3f", ready_fell - fall_time,
+                               reset_window[CORE_PIN].act_first - fall_time, reset_window[CORE_PIN].act_sure - fall_time));
+              end
+              if (ready_rose < reset_window[CORE_PIN].end_first || ready_rose > reset_window[CORE_PIN].end_last) begin
+                fail($sformatf("rst_n: quad_in_ready rose %0.3f ns after the pin, outside %0.3f to %0.3f", ready_rose - rise_time,
+                               reset_window[CORE_PIN].end_first - rise_time, reset_window[CORE_PIN].end_last - rise_time));
+              end
+              if (taken_time < edge_after(1, ready_rose, 3)) begin
+                fail($sformatf("rst_n: frame taken %0.3f ns after quad_in_ready rose, before the third ring edge",
+                               taken_time - ready_rose));
+              end else if (taken_time > edge_after(1, ready_rose, 4)) begin
+                fail($sformatf("rst_n: first frame taken %0.3f ns after quad_in_ready rose, after the fourth ring edge",
+                               taken_time - ready_rose));
+              end
+              for (int k = 1; k <= 5; k++) begin
+                if (taken_time == edge_after(1, ready_rose, k)) taken_again[k]++;
+              end
+              if (ready_fell - fall_time < fell_least) fell_least = ready_fell - fall_time;
+              if (ready_fell - fall_time > fell_most) fell_most = ready_fell - fall_time;
+              if (ready_rose - rise_time < rose_least) rose_least = ready_rose - rise_time;
+              if (ready_rose - rise_time > rose_most) rose_most = ready_rose - rise_time;
+            end
+          end else begin
+            if (taken_time < reset_window[RING_PIN].take_first || taken_time > reset_window[RING_PIN].take_last) begin
+              fail($sformatf("ring_rst_n: first frame taken again %0.3f ns after the pin rose, outside %0.3f to %0.3f",
+                             taken_time - rise_time, reset_window[RING_PIN].take_first - rise_time,
+                             reset_window[RING_PIN].take_last - rise_time));
+            end
+            for (int k = 1; k <= 5; k++) begin
+              if (taken_time == edge_after(1, reset_window[RING_PIN].end_first, k)) taken_again[k]++;
+            end
+          end
+
+          // the new base in use
+          if (pin == RING_PIN && write_taken) begin
+            send_quad(txd_bench::quad_clean(region), 0);
+            txd_wait::drained(4000);
+          end
+        end
+      end
+    end
+    $display("%s with frames from each of ring edges 1 to 4 after the fall: %0d resets, %0d frames taken before the node refused, refused from edge 1 to 4 in %0d, %0d, %0d and %0d",
+             pin_name, resets, taken_before, refused_from[1], refused_from[2], refused_from[3], refused_from[4]);
+    if (pin == CORE_PIN) begin
+      $display("rst_n with the core idle: quad_in_ready fell %0.3f to %0.3f ns after the pin and rose %0.3f to %0.3f ns after its rise; first frame taken at ring edge 3 or 4 after that in %0d and %0d resets",
+               fell_least, fell_most, rose_least, rose_most, taken_again[3], taken_again[4]);
+    end else begin
+      $display("ring_rst_n: %0d writes taken before the node refused, each read back; first frame taken at ring edge 3 or 4 after the earliest end of the core side's reset in %0d and %0d resets",
+               writes_taken, taken_again[3], taken_again[4]);
+    end
+    $display("%s with frames from each of ring edges 1 to 4 after the fall: %0d mismatches", pin_name, errors - errors_before);
+    force_ready = forced;
+  endtask
+
   task automatic run_ring_reset();
     region_t regions [$];
     logic [47:0] reply;
@@ -2211,6 +2472,7 @@ module txd_tb;
     regions.push_back(txd_bench::group_region(10, 4, 4, 4, 3));
     regions.push_back(txd_bench::group_region(11, 8, 12, 3, 4));
     probe(regions[0]);
+    accesses_at_reset_start(RING_PIN);
     ring.background_percent = 30;
     traffic_on = 1;
     fork
@@ -2245,7 +2507,7 @@ module txd_tb;
           ring.exchange(2'd1, 8'h17, 32'h5A5A_0000 + r, 4'd1, reply);
           if (r % 3 == 2) begin
             // the result that waited through the reset is gone
-            while (ring_reset_low || ring.edges < ring_reset_rise_edge + 8) begin
+            while (reset_window[RING_PIN].low || ring.edges < ring_reset_rise_edge + 8) begin
               @(posedge ring_clk);
             end
             ring.exchange(2'd2, 8'h00, $urandom, 4'd0, reply);
@@ -2484,6 +2746,7 @@ module txd_tb;
     txd_wait::drained(200000);
     descriptor_write_in_flight();
     write_behind_fills();
+    hits_after_writes();
     check_counters();
     for (int c = 0; c < 4; c++) begin
       ring.write_register(8'(8'h48 + c), 0);
@@ -2750,6 +3013,158 @@ module txd_tb;
     end
     $display("descriptor writes behind fills: 16 size writes dropped, 32 base writes, %0d header lines at the new base, %0d mismatches, %0d cycles",
              moved, errors - errors_before, cycle - start_cycle);
+  endtask
+
+  // A conflict-free hit of surface 0, which is wholly resident, is accepted in each of the 20 clk cycles after the
+  // taken answer of a write that changes nothing the hit reads: a QUAD_COUNT clear, INVALIDATE with bit 0 clear, an
+  // unlisted address, and surface 2's SURFACE_BASE_LO written with its own value. Each write reaches a quiet core,
+  // so its hold on the request buffer is two cycles and every hit must be returned within 11 cycles and counted in
+  // the hit latency. Each sweep is made at two phases of ring_clk against clk, half a clk cycle apart.
+  task automatic hits_after_writes();
+    localparam int OFFSETS = 20;
+    localparam int PHASES = 2;
+    logic [7:0] address [4];
+    string name [4];
+    int layout;
+    int tag;
+    int x;
+    int y;
+    int latency;
+    int offset;
+    int most [4];
+    int counted;
+    int errors_before;
+    int trials;
+    int record;
+    string text [4];
+    longint sync_edge;
+    longint answer_edge;
+    longint period_ps;
+    longint until_ps;
+    longint accept_ps;
+    realtime answer_time;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [47:0] reply;
+    logic [191:0] pixels;
+    logic [1:0] status;
+    schedule_t schedule;
+    region_t regions [$];
+
+    address = '{8'h48, 8'h40, 8'h23, 8'h09};
+    name = '{"QUAD_COUNT clear", "write of INVALIDATE with bit 0 clear", "write to unlisted address 23",
+             "rewrite of SURFACE_BASE_LO of surface 2"};
+    errors_before = errors;
+    force_ready = 1;
+    layout = txd_bench::new_layout(32, 32, 0, 0);
+    set_surface(0, layout, 32, 32);
+    regions.push_back(txd_bench::group_region(0, 0, 0, 4, 4));
+    make_resident(regions);
+    ring.read_register(8'h09, value);
+    period_ps = longint'(clk_period * 1000.0 + 0.5);
+    counted = 0;
+    trials = 0;
+    for (int w = 0; w < 4; w++) begin
+      most[w] = 0;
+      text[w] = "";
+    end
+
+    for (int phase = 0; phase < PHASES; phase++) begin
+      for (int w = 0; w < 4; w++) begin
+        for (int k = 1; k <= OFFSETS; k++) begin
+          case (w)
+            0: data = $urandom;
+            1: data = $urandom & ~32'h1;
+            2: data = $urandom;
+            default: data = registers[8'h09];
+          endcase
+          x = 8 * random_range(0, 3) + random_range(0, 5);
+          y = 8 * random_range(0, 3) + random_range(0, 5);
+          pixels = txd_bench::quad_grid(0, x, y, 1);
+          schedule = txd_ref::schedule_of(txd_bench::committed_descriptors(), pixels);
+          if (schedule.bank_cycles != 1) begin
+            fail($sformatf("bench: quad %h of surface 0 takes %0d bank cycles, not 1", pixels, schedule.bank_cycles));
+          end
+          tag = 1000 + trials;
+          txd_wait::quiet(4);
+
+          // the frame is driven at the next ring edge and captured at the one after
+          @(ring_edge);
+          sync_edge = ring.edges;
+          answer_time = $realtime + 2.0 * ring_period;
+          fork
+            ring.send_frame(2'd1, address[w], data, 4'd0, reply, answer_edge);
+            begin
+              // the quad is offered after the edge two before the one that must accept it
+              forever begin
+                @(clk_edge);
+                until_ps = longint'($floor((answer_time - $realtime) * 1000.0 + 0.5));
+                if (longint'($floor(real'(until_ps) / real'(period_ps))) + longint'(k) == 2) begin
+                  send_quad(pixels, tag);
+                  break;
+                end
+              end
+            end
+          join
+          if (reply[41:40] != 2'd0 || answer_edge != sync_edge + 3) begin
+            fail($sformatf("bench: %s answered %0d at ring edge %0d, not taken at %0d", name[w], reply[41:40],
+                           answer_edge, sync_edge + 3));
+          end
+          ring.poll_to_end(status, value);
+          if (status != 2'd3) begin
+            fail($sformatf("%s: poll answered %0d, not done", name[w], status));
+          end
+          txd_wait::drained(1000);
+
+          record = -1;
+          for (int i = quads.history.size() - 1; i >= 0 && record < 0; i--) begin
+            if (quads.history[i].tag == tag) begin
+              record = i;
+            end
+          end
+          if (record < 0) begin
+            fail($sformatf("bench: the hit after the %s of trial %0d was not returned", name[w], trials));
+          end else begin
+            latency = int'(quads.history[record].first_valid_cycle - quads.history[record].accept_cycle) - 1;
+            accept_ps = longint'((edge_time_at[quads.history[record].accept_cycle % HISTORY] - answer_time) * 1000.0
+                                 + 0.5);
+            offset = accept_ps < 0 ? 0 : int'(accept_ps / period_ps) + 1;
+            if (offset != k) begin
+              fail($sformatf("bench: the hit after the %s was accepted %0d clk edges after the taken answer, not %0d",
+                             name[w], offset, k));
+            end
+            if (latency > 11) begin
+              fail($sformatf("%s, hit accepted %0d cycles after the taken answer at cycle %0d: %0d cycles, above 11",
+                             name[w], k, quads.history[record].accept_cycle, latency));
+            end
+            if (!quads.history[record].eligible) begin
+              fail($sformatf("%s, hit accepted %0d cycles after the taken answer at cycle %0d: not counted in the hit latency",
+                             name[w], k, quads.history[record].accept_cycle));
+            end else begin
+              counted++;
+            end
+            if (latency > most[w]) begin
+              most[w] = latency;
+            end
+            if (phase == 0) begin
+              text[w] = {text[w], $sformatf(" %0d", latency)};
+            end
+          end
+          trials++;
+        end
+      end
+      // half a clk cycle later against clk for the next sweep
+      @(ring_edge);
+      ring_stretch_ns = clk_period / 2.0;
+      repeat (2) @(ring_edge);
+    end
+
+    for (int w = 0; w < 4; w++) begin
+      $display("hits after a %s: at most %0d cycles, at offsets 1 to %0d of the first phase:%s", name[w], most[w],
+               OFFSETS, text[w]);
+    end
+    $display("hits after register writes: %0d trials at %0d phases, %0d counted in the hit latency, %0d mismatches",
+             trials, PHASES, counted, errors - errors_before);
   endtask
 
   task automatic run_invalidate();
@@ -3462,15 +3877,11 @@ module txd_tb;
 
     #(0.001);
     repeat (8) @(posedge ring_clk);
-    ring_rst_n <= 1'b1;
-    ring_reset_rise_edge = ring.edges;
-    ring_reset_low = 0;
+    #(0.01);
+    drive_ring_reset(1'b1);
     @(posedge clk);
-    rst_n <= 1'b1;
-    core_reset_rise = $realtime;
-    core_reset_rise_cycle = cycle;
-    core_reset_low = 0;
-    core_reset_counts();
+    #(0.01);
+    drive_core_reset(1'b1);
     repeat (12) @(posedge ring_clk);
 
     case (test)

@@ -28,11 +28,11 @@ module txd_tb_quads (
     int                tag;
     longint            accept_cycle;
     longint            first_valid_cycle;
-    int                bank_cycles;
-    bit                clean;
+    int                bank_cycles;          // under the descriptors at its accept
+    bit                clean;                // one bank cycle under every state that it may see
     bit                eligible;
     int                requests_at_accept;
-    int                epoch_at_accept;
+    longint            ready_from;           // accept of the oldest quad in flight, itself included
     int                conflict_low;
     logic [37:0]       addresses [$];
     logic [37:0]       groups [$];
@@ -66,10 +66,12 @@ module txd_tb_quads (
 
   // STATE
 
-  longint last_accept_cycle;
   longint last_ready_low_cycle;
-  int     low_samples;
-  int     high_samples;
+  int     high_samples;     // samples of rst_n high since it rose
+  int     core_state;       // core_side of rst_n in the cycle just ended
+  realtime ready_fell_time; // the clk edges after which quad_in_ready last fell and rose
+  realtime ready_rose_time;
+  bit     ready_sampled;
   bit     out_held;
   logic [127:0] out_held_texel;
   bit     ready_seen;
@@ -96,10 +98,12 @@ module txd_tb_quads (
     fill_block_sum = 0;
     fill_block_max = 0;
     fill_count = 0;
-    last_accept_cycle = -100;
     last_ready_low_cycle = 0;
-    low_samples = 0;
     high_samples = 0;
+    core_state = 0;
+    ready_fell_time = 0;
+    ready_rose_time = 0;
+    ready_sampled = 0;
     out_held = 0;
     out_held_texel = '0;
     ready_seen = 1;
@@ -154,13 +158,17 @@ module txd_tb_quads (
     if (int'(schedule.bank_cycles) - 1 < entry.conflict_low) begin
       entry.conflict_low = int'(schedule.bank_cycles) - 1;
     end
+    if (schedule.bank_cycles != 1) begin
+      entry.clean = 0;
+    end
     conflict_high += unsigned'(int'(schedule.bank_cycles) - 1);
   endfunction
 
   function automatic entry_t accept(logic [191:0] pixels, int tag);
     entry_t entry;
     schedule_t schedule;
-    bit earlier_clean;
+    bit ahead_clear;
+    int requests;
     descriptor_set_t set;
     set = txd_bench::committed_descriptors();
     entry.pixels = pixels;
@@ -169,27 +177,28 @@ module txd_tb_quads (
     entry.accept_cycle = cycle;
     entry.first_valid_cycle = -1;
     entry.conflict_low = 1000;
+    entry.clean = 1;
     add_choice(entry, set);
     if (write_open) begin
       add_choice(entry, txd_bench::pending_descriptors());
     end
     schedule = txd_ref::schedule_of(set, pixels);
     entry.bank_cycles = int'(schedule.bank_cycles);
-    entry.clean = schedule.bank_cycles == 1;
 
-    // a conflict-free hit into an empty front end counts toward the hit latency
-    earlier_clean = 1;
+    // HIT LATENCY CONDITIONS
+    // These stand for F, T and S being empty at the accept: every quad still in flight is a hit of one bank cycle
+    // and was accepted at least four cycles earlier, since a hit leaves S at the third edge after its accept, and
+    // no L1 request has been made since the oldest of them was accepted. The rest is judged at the output.
+    requests = int'(group_requests + header_requests);
+    ahead_clear = 1;
     foreach (board[i]) begin
-      if (!board[i].clean || board[i].accept_cycle > cycle - 4) begin
-        earlier_clean = 0;
+      if (!board[i].clean || board[i].accept_cycle > cycle - 4 || board[i].requests_at_accept != requests) begin
+        ahead_clear = 0;
       end
     end
-    entry.eligible = entry.clean && earlier_clean && cycle - last_accept_cycle >= 4 && beats_outstanding == 0
-                     && cycle - last_beat_cycle >= 32 && !write_open && rst_n
-                     && cycle - core_reset_rise_cycle > 64;
-    entry.requests_at_accept = int'(group_requests + header_requests);
-    entry.epoch_at_accept = state_epoch;
-    last_accept_cycle = cycle;
+    entry.eligible = ahead_clear && beats_outstanding == 0;
+    entry.requests_at_accept = requests;
+    entry.ready_from = board.size() > 0 ? board[0].accept_cycle : cycle;
     quads_accepted++;
     return entry;
   endfunction
@@ -242,10 +251,10 @@ module txd_tb_quads (
       end
     end
 
+    // a hit fetches nothing, and nothing ahead of it waited at the output
     latency = int'(entry.first_valid_cycle - entry.accept_cycle) - 1;
-    entry.eligible = entry.eligible && last_ready_low_cycle < entry.accept_cycle - 16
-                     && entry.requests_at_accept == int'(group_requests + header_requests)
-                     && entry.epoch_at_accept == state_epoch;
+    entry.eligible = entry.eligible && entry.clean && last_ready_low_cycle <= entry.ready_from
+                     && entry.requests_at_accept == int'(group_requests + header_requests);
     if (entry.eligible) begin
       hit_latency_count++;
       if (latency > hit_latency_max) begin
@@ -278,10 +287,26 @@ module txd_tb_quads (
       seed_process(3);
       seeded = 1;
     end
-    low_samples = rst_n ? 0 : low_samples + 1;
     high_samples = rst_n ? high_samples + 1 : 0;
-    if (low_samples == 5) begin
+    core_state = core_side(CORE_PIN, $realtime);
+
+    // RESET ACTS
+    // From here the reset has surely acted: every quad in flight is gone, and so are the registers, the counters,
+    // the resident groups and the L1's requests.
+    if (core_act_due && core_state == 2) begin
+      core_act_due = 0;
       reset_acted = 1;
+      quads_dropped += board.size();
+      while (board.size() > 0) begin
+        entry = board.pop_front();
+        release_needs(entry);
+      end
+      out_held = 0;
+      ready_seen = 0;
+      core_reset_model();
+      core_reset_counts();
+      drop_start_cycle = cycle;
+      drop_done_cycle = cycle;
     end
 
     // either state for quads in flight when a descriptor write is taken
@@ -309,7 +334,7 @@ module txd_tb_quads (
     end
 
     // RESET WINDOWS
-    if (low_samples >= 5 || (rst_n && high_samples <= 2 && reset_acted)) begin
+    if (core_state == 2) begin
       if (quad_in_ready === 1'b1) begin
         fail("quad_in_ready high while the reset acts");
       end
@@ -317,17 +342,13 @@ module txd_tb_quads (
         fail("quad_out_valid high while the reset acts");
       end
     end
-    if (low_samples == 5) begin
-      quads_dropped += board.size();
-      while (board.size() > 0) begin
-        entry = board.pop_front();
-        release_needs(entry);
-      end
-      out_held = 0;
+    if (reset_acted && ready_sampled && quad_in_ready === 1'b0) begin
+      ready_fell_time = clk_edge_time[(clk_edges - 2) % EDGE_HISTORY];
     end
-    if (rst_n && high_samples == 1) begin
-      ready_seen = 0;
+    if (reset_acted && !ready_sampled && quad_in_ready === 1'b1) begin
+      ready_rose_time = clk_edge_time[(clk_edges - 2) % EDGE_HISTORY];
     end
+    ready_sampled = quad_in_ready === 1'b1;
     if (quad_in_ready === 1'b1 && !ready_seen) begin
       ready_seen = 1;
       first_ready_samples = high_samples;
@@ -348,7 +369,7 @@ module txd_tb_quads (
     if (quad_out_valid === 1'b1 && board.size() > 0 && board[0].first_valid_cycle < 0) begin
       board[0].first_valid_cycle = cycle;
     end
-    if (out_held && low_samples == 0) begin
+    if (out_held && core_state == 0) begin
       if (quad_out_valid !== 1'b1) begin
         fail("quad_out_valid fell before its transfer");
       end else if (quad_out_texel !== out_held_texel) begin
