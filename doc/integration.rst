@@ -44,10 +44,10 @@ Clocks and resets
   source in the scan modes.
 - Port budgets count from the mean clock arrival at the block's registers, so the top balances its own tree to the
   block's clock pin with the insertion delay given in the timing models.
-- ``rst_n`` and ``ring_rst_n`` may be asserted and released at any time. Each must be held low for at least four
-  ``ring_clk`` cycles (16 ns) with both clocks running. Both reach the core domain through the ring node's
-  synchronizers, so ``ring_clk`` must run while either reset is low and until the core domain is out of reset (see
-  the interface, Resets).
+- ``rst_n`` and ``ring_rst_n`` may be asserted and released at any time. ``rst_n`` must be held low for at least
+  six ``ring_clk`` cycles (24 ns) and ``ring_rst_n`` for at least four (16 ns), with both clocks running. Both reach
+  the core domain through the ring node's synchronizers, so ``ring_clk`` must run while either reset is low and until
+  the core domain is out of reset (see the interface, Resets).
 - ``ring_clk`` may stop while neither reset is low. The core domain goes on, and an open access completes when the
   clock returns.
 - The L1's port for this block must be reset with ``rst_n``: while it is low the L1 drops its outstanding requests,

@@ -485,8 +485,10 @@ after the core side's reset ends. So:
   core domain is quiet (see the ring) within four cycles of its arrival; one that still waits for quiet when the reset
   acts there is dropped.
 
-A reset must be held low for at least four ``ring_clk`` cycles (16 ns) with both clocks running, so that both domains
-see it. A shorter pulse is outside this specification (the domains may then disagree about an open access).
+``rst_n`` must be held low for at least six ``ring_clk`` cycles (24 ns), so that the core reset acts while the pin
+is still low and the L1, which follows the pin, drops every request that the block made before the act.
+``ring_rst_n`` must be held low for at least four ``ring_clk`` cycles (16 ns). Both clocks must run meanwhile. A
+shorter pulse is outside this specification.
 
 ``rst_n`` alone:
 
