@@ -22,15 +22,17 @@ module txd_tb_l1 (
 
   // STATE
 
-  typedef struct packed {
+  typedef struct {
     logic [37:0] address;
     logic [37:0] request;
     logic        last;
     longint      due;
+    realtime     taken;    // clk edge of the request's transfer
   } beat_t;
 
   beat_t  queue [$];
   int     credits;
+  realtime credit_times [$];     // clk edge of each credit held, oldest first
   int     stall_left;
   bit     request_held;
   logic [39:0] request_data_held;
@@ -44,6 +46,9 @@ module txd_tb_l1 (
   int     credits_at_reset;      // credits held, beats of group reads owed and a group half returned, at the last
   int     group_beats_at_reset;  // sample of rst_n low after a high one
   bit     partial_at_reset;
+  int     requests_dropped;      // transfers while rst_n is low
+  int     credits_ignored;       // credit pulses while rst_n is low
+  realtime last_dropped_time;    // clk edge of the last transfer dropped
 
   initial begin
     ready_percent = 100;
@@ -65,6 +70,9 @@ module txd_tb_l1 (
     credits_at_reset = 0;
     group_beats_at_reset = 0;
     partial_at_reset = 0;
+    requests_dropped = 0;
+    credits_ignored = 0;
+    last_dropped_time = 0.0;
     l1_req_ready = 1'b0;
     l1_ret_valid = 1'b0;
     l1_ret_data = '0;
@@ -101,10 +109,19 @@ module txd_tb_l1 (
         end
         partial_at_reset = group_partial;
       end
+      if (l1_req_valid === 1'b1 && l1_req_ready) begin
+        requests_dropped++;
+        last_dropped_time = $realtime;
+      end
+      if (l1_ret_credit === 1'b1) begin
+        credits_ignored++;
+      end
+
       // the L1 drops its requests and credits with rst_n
       group_partial = 0;
       queue.delete();
       credits = 0;
+      credit_times.delete();
       beats_outstanding = 0;
       request_held = 0;
       returning = 0;
@@ -126,7 +143,11 @@ module txd_tb_l1 (
 
       // CREDITS
       if (l1_ret_credit === 1'b1) begin
+        if (before_act($realtime)) begin
+          fail("l1_ret_credit counted after rst_n rose, before the reset acted");
+        end
         credits++;
+        credit_times.push_back($realtime);
         credit_pulses++;
         if (credit_pulses >= 2 && credit_pulses <= 4 && last_credit_cycle != cycle - 1) begin
           fail($sformatf("reset credit %0d came %0d cycles after the one before", credit_pulses,
@@ -164,6 +185,9 @@ module txd_tb_l1 (
       if (transfer) begin
         address = l1_req_data[37:0];
         beats = int'(l1_req_data[39:38]) + 1;
+        if (before_act($realtime)) begin
+          fail($sformatf("L1 request at %h taken after rst_n rose, before the reset acted", address));
+        end
         check_request(address, beats);
         last_request_cycle = cycle;
         request_cycle[address] = cycle;
@@ -176,6 +200,7 @@ module txd_tb_l1 (
           beat.address = address + 38'(b);
           beat.request = address;
           beat.last = (b == beats - 1);
+          beat.taken = $realtime;
           beat.due = cycle + longint'(random_range(latency_low, latency_high));
           if (beat.due <= last_due) begin
             beat.due = last_due + 1;
@@ -189,7 +214,16 @@ module txd_tb_l1 (
       returning = 0;
       if (queue.size() > 0 && queue[0].due <= cycle && credits > 0 && !chance(pause_percent)) begin
         beat = queue.pop_front();
+        if (stale(beat.taken)) begin
+          fail($sformatf("beat %h returned for the request at %h, taken at %0t before the last rst_n acted", beat.address,
+                         beat.request, beat.taken));
+        end
+        if (stale(credit_times[0])) begin
+          fail($sformatf("beat %h returned on a credit granted at %0t, before the last rst_n acted", beat.address,
+                         credit_times[0]));
+        end
         credits--;
+        void'(credit_times.pop_front());
         returning = 1;
         l1_ret_valid <= 1'b1;
         l1_ret_data <= read_beat(beat.address);
@@ -214,6 +248,18 @@ module txd_tb_l1 (
       end
     end
   end
+
+  // RESET ORDER
+  // Whether the reset of the last fall of rst_n had surely acted is judged from its window. A request or credit
+  // at or before the last edge at which it may still act belongs to the block's state before the reset.
+
+  function automatic bit before_act(realtime t);
+    return reset_window[CORE_PIN].fall < t && t <= reset_window[CORE_PIN].act_sure;
+  endfunction
+
+  function automatic bit stale(realtime taken);
+    return taken <= reset_window[CORE_PIN].act_sure && $realtime > reset_window[CORE_PIN].act_sure;
+  endfunction
 
   // REQUEST CHECKS
 
