@@ -103,6 +103,7 @@ module txd_tb;
   real         ring_offset_ns;
   real         ring_stretch_ns;       // added once to the next low phase of ring_clk, to move its phase against clk
   longint      core_reset_rise_edge;  // ring edges at the last rise of rst_n
+  real         core_reset_shortest;   // six ring_clk cycles, the shortest rst_n pulse allowed
   bit          traffic_on;            // keep_traffic runs while this is set
 
   initial begin
@@ -119,6 +120,7 @@ module txd_tb;
     run_seed = seed;
     clk_period = period_ns;
     ring_period = 4.0;
+    core_reset_shortest = 6.0 * ring_period;
     // the offset moves ring_clk's edges against clk's from seed to seed, and at seeds 1 and 8 they coincide
     ring_offset_ns = 0.37 + 0.13 * real'(seed % 7);
     traffic_on = 0;
@@ -216,12 +218,11 @@ module txd_tb;
   endfunction
 
   // Both pulses change the pin just after a clock edge, so that the edge itself still samples the old level.
-  task automatic core_reset_pulse(int low_cycles);
+  task automatic core_reset_pulse(real low_ns);
     @(posedge clk);
     #(0.01);
     drive_core_reset(1'b0);
-    repeat (low_cycles) @(posedge clk);
-    #(0.01);
+    #(low_ns);
     drive_core_reset(1'b1);
   endtask
 
@@ -2049,7 +2050,7 @@ module txd_tb;
       endcase
 
       fork
-        core_reset_pulse(random_range(48, 64));
+        core_reset_pulse(real'(random_range(48, 64)));
         begin
           // once the reset surely acts, the source holds one quad for the first ready cycle
           @(negedge rst_n);
@@ -2105,7 +2106,7 @@ module txd_tb;
     // in the test modes each reset pin acts past its synchronizers, so the node refuses at once
     test_mode = 1'b1;
     fork
-      core_reset_pulse(64);
+      core_reset_pulse(64.0);
       begin
         @(negedge rst_n);
         repeat (56) @(posedge clk);
@@ -2180,7 +2181,7 @@ module txd_tb;
     // without the hold the last owed beat can be returned before the reset acts, and the case is lost.
     l1.pause_percent = 100;
     fork
-      core_reset_pulse(random_range(16, 40));
+      core_reset_pulse(core_reset_shortest + (partial ? 2.0 * random_real() : 0.0));
       begin
         @(posedge clk);
         source_queue.delete();
@@ -2266,6 +2267,7 @@ module txd_tb;
     realtime times [$];
     realtime fall_time;
     realtime rise_time;
+    real width;
     realtime ready_fell;
     realtime ready_rose;
     realtime taken_time;
@@ -2335,7 +2337,15 @@ module txd_tb;
           @(ring_edge);
           fall_time = clear_of_edges($realtime + ring_period + real'(phase) * ring_period / 4.0
                                      + real'(phase + 1) * clk_period / 5.0);
-          rise_time = clear_of_edges(fall_time + 16.0 + 8.0 * random_real());
+          // rst_n is held for exactly its shortest width in half of the pulses, so the rise keeps the fall's phase
+          if (pin == RING_PIN) begin
+            width = 16.0 + 8.0 * random_real();
+          end else if (first % 2 == 1) begin
+            width = core_reset_shortest;
+          end else begin
+            width = core_reset_shortest + 4.0 * random_real();
+          end
+          rise_time = clear_of_edges(fall_time + width);
           fork
             begin
               #(fall_time - $realtime);
@@ -2574,11 +2584,12 @@ module txd_tb;
     probe(regions[1]);
   endtask
 
-  // rst_n alone and then ring_rst_n alone, each low for exactly four ring_clk cycles (16 ns), the shortest width
-  // allowed, while a descriptor write waits for a fill, after an odd and after an even number of accesses. The
-  // last writes before it (a descriptor and a counter clear) and the waiting write must not be performed again: after
-  // rst_n every descriptor reads 0, after ring_rst_n the waiting write is dropped, and QUAD_COUNT is judged against
-  // the quads returned since its clear. A write is sent one frame a cycle from inside each reset until one is taken.
+  // rst_n alone for exactly six ring_clk cycles (24 ns) and then ring_rst_n alone for exactly four (16 ns), the
+  // shortest widths allowed, while a descriptor write waits for a fill, after an odd and after an even number of
+  // accesses. The last writes before it (a descriptor and a counter clear) and the waiting write must not be
+  // performed again: after rst_n every descriptor reads 0, after ring_rst_n the waiting write is dropped, and
+  // QUAD_COUNT is judged against the quads returned since its clear. A write is sent one frame a cycle from inside
+  // each reset until one is taken.
   task automatic short_resets(region_t regions [$]);
     logic [47:0] reply;
     logic [31:0] value;
@@ -2589,10 +2600,12 @@ module txd_tb;
     int odd;
     int accesses;
     string name;
+    real width;
     int errors_before;
 
     for (int r = 0; r < 4; r++) begin
       core = r < 2;
+      width = core ? core_reset_shortest : 4.0 * ring_period;
       odd = r % 2;
       errors_before = errors;
       txd_wait::quiet(20);
@@ -2628,7 +2641,7 @@ module txd_tb;
       write_stays_waiting = !core;
       fork
         if (core) begin
-          core_reset_pulse(int'(4.0 * ring_period / clk_period));
+          core_reset_pulse(core_reset_shortest);
         end else begin
           ring_reset_pulse(4);
         end
@@ -2648,14 +2661,14 @@ module txd_tb;
       l1.pause_percent = 0;
       ring.poll_to_end(status, value);
       name = core ? "rst_n" : "ring_rst_n";
-      $display("%s low for 16 ns after %0d accesses, with a write waiting: first frame taken %0d ring cycles after the rise",
-               name, accesses, answer_edge - (core ? core_reset_rise_edge : ring_reset_rise_edge) - 1);
+      $display("%s low for %0.0f ns after %0d accesses, with a write waiting: first frame taken %0d ring cycles after the rise",
+               name, width, accesses, answer_edge - (core ? core_reset_rise_edge : ring_reset_rise_edge) - 1);
       txd_wait::quiet(20);
       for (int a = 8'h30; a < 8'h33; a++) begin
         ring.read_register(8'(a), value);
       end
       ring.read_register(8'h48, value);
-      $display("%s low for 16 ns: %0d mismatches", name, errors - errors_before);
+      $display("%s low for %0.0f ns: %0d mismatches", name, width, errors - errors_before);
       if (core) begin
         set_surface(10, 1, 512, 512);
         set_surface(11, 2, 256, 256);
@@ -3815,7 +3828,7 @@ module txd_tb;
     // a core reset in mid-traffic; the surfaces are written again before traffic resumes
     traffic_on = 0;
     fork
-      core_reset_pulse(48);
+      core_reset_pulse(48.0);
       begin
         @(posedge clk);
         source_queue.delete();
