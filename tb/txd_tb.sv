@@ -2102,6 +2102,7 @@ module txd_tb;
 
     core_reset_beats_owed(regions, 0);
     core_reset_beats_owed(regions, 1);
+    core_reset_requests(regions);
 
     // in the test modes each reset pin acts past its synchronizers, so the node refuses at once
     test_mode = 1'b1;
@@ -2214,6 +2215,112 @@ module txd_tb;
     end
     txd_wait::drained(200000);
     $display("core reset with beats owed (partly returned %0d): %0d mismatches", partial, errors - errors_before);
+    l1.latency_low = 5;
+    l1.latency_high = 30;
+  endtask
+
+  // rst_n of the shortest width while the block makes L1 requests. Quad A misses a group of surface 1 and quad B
+  // behind it a group of surface 2, so B's header line is asked for once A's fill ends. The fall is swept one cycle
+  // at a time from A's first request to past B's, so that requests are taken and credits pulsed just before the
+  // fall and between the fall and the act. The L1 model drops them with the pin and fails on any beat or credit
+  // from before the act. Afterwards the block must grant exactly four credits and ask for nothing, and A, B and
+  // later traffic must be bit-exact with every credit back.
+  task automatic core_reset_requests(region_t regions [$]);
+    localparam int TRIALS = 44;
+    logic [191:0] first;
+    logic [191:0] second;
+    int requests_before;
+    int errors_before;
+    int owed_trials;
+    int dropped_trials;
+    int ignored_trials;
+    int late_trials;
+    int exact_trials;
+    real width;
+    real dropped_latest;
+    realtime fall_time;
+
+    errors_before = errors;
+    l1.latency_low = 3;
+    l1.latency_high = 3;
+    force_ready = 1;
+    owed_trials = 0;
+    dropped_trials = 0;
+    ignored_trials = 0;
+    late_trials = 0;
+    exact_trials = 0;
+    dropped_latest = 0.0;
+
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      txd_wait::quiet(20);
+      ring.write_register(8'h40, 32'h1);
+      first = txd_bench::quad_grid(1, 8 * random_below(64) + random_below(6), 8 * random_below(64) + random_below(6), 1);
+      second = txd_bench::quad_grid(2, 8 * random_below(32) + random_below(6), 8 * random_below(32) + random_below(6),
+                                    1);
+      width = trial % 2 == 0 ? core_reset_shortest : core_reset_shortest + 2.0 * random_real();
+
+      // PULSE
+      requests_before = group_requests + header_requests;
+      l1.requests_dropped = 0;
+      l1.credits_ignored = 0;
+      send_quad(first, 0);
+      send_quad(second, 0);
+      while (group_requests + header_requests == requests_before) begin
+        @(clk_edge);
+      end
+      repeat (trial) @(posedge clk);
+      fork
+        core_reset_pulse(width);
+        begin
+          @(posedge clk);
+          source_queue.delete();
+          source_tags.delete();
+        end
+      join
+      fall_time = reset_window[CORE_PIN].fall;
+
+      // CREDITS
+      repeat (64) @(posedge clk);
+      if (l1.credit_pulses != 4 || l1.credits != 4 || group_requests + header_requests != 0) begin
+        fail($sformatf("rst_n of %0.2f ns during L1 requests: %0d credit pulses, %0d held, %0d requests after the reset",
+                       width, l1.credit_pulses, l1.credits, group_requests + header_requests));
+      end
+      if (l1.group_beats_at_reset > 0) owed_trials++;
+      if (l1.requests_dropped > 0) dropped_trials++;
+      if (l1.credits_ignored > 0) ignored_trials++;
+      if (width == core_reset_shortest) exact_trials++;
+      if (l1.requests_dropped > 0 && l1.last_dropped_time - fall_time > dropped_latest) begin
+        dropped_latest = l1.last_dropped_time - fall_time;
+      end
+      if (l1.requests_dropped > 0 && l1.last_dropped_time - fall_time > 4.0 * ring_period) late_trials++;
+      $display("rst_n of %0.2f ns, %0d cycles after the first request: %0d group beats owed, %0d requests and %0d credits dropped, the last request %0.2f ns after the fall",
+               width, trial, l1.group_beats_at_reset, l1.requests_dropped, l1.credits_ignored,
+               l1.requests_dropped > 0 ? l1.last_dropped_time - fall_time : 0.0);
+
+      // TRAFFIC
+      set_surface(1, 1, 512, 512);
+      set_surface(2, 2, 256, 256);
+      send_quad(first, 0);
+      send_quad(second, 0);
+      for (int q = 0; q < 4; q++) begin
+        send_quad(txd_bench::quad_any(regions), 0);
+      end
+      txd_wait::quiet(20);
+      if (l1.credits != 4 || beats_outstanding != 0) begin
+        fail($sformatf("rst_n of %0.2f ns during L1 requests: the L1 holds %0d credits and owes %0d beats with the block idle",
+                       width, l1.credits, beats_outstanding));
+      end
+    end
+
+    // B's header request must come within a cycle of the earliest act (13 ns), or the sweep missed the case. A
+    // request later than 16 ns comes only where the act is late, which depends on the ring phase at the fall.
+    $display("rst_n during L1 requests: %0d pulses, %0d of exactly %0.0f ns; group beats owed at %0d falls, requests dropped in %0d (the last %0.2f ns after the fall, later than 16 ns in %0d), credits dropped in %0d",
+             TRIALS, exact_trials, core_reset_shortest, owed_trials, dropped_trials, dropped_latest, late_trials,
+             ignored_trials);
+    if (owed_trials == 0 || dropped_trials == 0 || ignored_trials == 0 || dropped_latest < 12.0) begin
+      fail("bench: rst_n during L1 requests met no owed group beats, no dropped credit or no request up to the act");
+    end
+    $display("rst_n during L1 requests: %0d mismatches", errors - errors_before);
     l1.latency_low = 5;
     l1.latency_high = 30;
   endtask
