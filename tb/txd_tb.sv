@@ -2254,7 +2254,8 @@ module txd_tb;
     for (int trial = 0; trial < TRIALS; trial++) begin
       txd_wait::quiet(20);
       ring.write_register(8'h40, 32'h1);
-      first = txd_bench::quad_grid(1, 8 * random_below(64) + random_below(6), 8 * random_below(64) + random_below(6), 1);
+      first = txd_bench::quad_grid(1, 8 * random_below(64) + random_below(6), 8 * random_below(64) + random_below(6),
+                                   1);
       second = txd_bench::quad_grid(2, 8 * random_below(32) + random_below(6), 8 * random_below(32) + random_below(6),
                                     1);
       width = trial % 2 == 0 ? core_reset_shortest : core_reset_shortest + 2.0 * random_real();
