@@ -103,6 +103,7 @@ module txd_tb;
   real         ring_offset_ns;
   real         ring_stretch_ns;       // added once to the next low phase of ring_clk, to move its phase against clk
   longint      core_reset_rise_edge;  // ring edges at the last rise of rst_n
+  real         core_reset_shortest;   // six ring_clk cycles, the shortest rst_n pulse allowed
   bit          traffic_on;            // keep_traffic runs while this is set
 
   initial begin
@@ -119,6 +120,7 @@ module txd_tb;
     run_seed = seed;
     clk_period = period_ns;
     ring_period = 4.0;
+    core_reset_shortest = 6.0 * ring_period;
     // the offset moves ring_clk's edges against clk's from seed to seed, and at seeds 1 and 8 they coincide
     ring_offset_ns = 0.37 + 0.13 * real'(seed % 7);
     traffic_on = 0;
@@ -216,12 +218,11 @@ module txd_tb;
   endfunction
 
   // Both pulses change the pin just after a clock edge, so that the edge itself still samples the old level.
-  task automatic core_reset_pulse(int low_cycles);
+  task automatic core_reset_pulse(real low_ns);
     @(posedge clk);
     #(0.01);
     drive_core_reset(1'b0);
-    repeat (low_cycles) @(posedge clk);
-    #(0.01);
+    #(low_ns);
     drive_core_reset(1'b1);
   endtask
 
@@ -2049,7 +2050,7 @@ module txd_tb;
       endcase
 
       fork
-        core_reset_pulse(random_range(48, 64));
+        core_reset_pulse(real'(random_range(48, 64)));
         begin
           // once the reset surely acts, the source holds one quad for the first ready cycle
           @(negedge rst_n);
@@ -2101,11 +2102,12 @@ module txd_tb;
 
     core_reset_beats_owed(regions, 0);
     core_reset_beats_owed(regions, 1);
+    core_reset_requests(regions);
 
     // in the test modes each reset pin acts past its synchronizers, so the node refuses at once
     test_mode = 1'b1;
     fork
-      core_reset_pulse(64);
+      core_reset_pulse(64.0);
       begin
         @(negedge rst_n);
         repeat (56) @(posedge clk);
@@ -2180,7 +2182,7 @@ module txd_tb;
     // without the hold the last owed beat can be returned before the reset acts, and the case is lost.
     l1.pause_percent = 100;
     fork
-      core_reset_pulse(random_range(16, 40));
+      core_reset_pulse(core_reset_shortest + (partial ? 2.0 * random_real() : 0.0));
       begin
         @(posedge clk);
         source_queue.delete();
@@ -2213,6 +2215,113 @@ module txd_tb;
     end
     txd_wait::drained(200000);
     $display("core reset with beats owed (partly returned %0d): %0d mismatches", partial, errors - errors_before);
+    l1.latency_low = 5;
+    l1.latency_high = 30;
+  endtask
+
+  // rst_n of the shortest width while the block makes L1 requests. Quad A misses a group of surface 1 and quad B
+  // behind it a group of surface 2, so B's header line is asked for once A's fill ends. The fall is swept one cycle
+  // at a time from A's first request to past B's, so that requests are taken and credits pulsed just before the
+  // fall and between the fall and the act. The L1 model drops them with the pin and fails on any beat or credit
+  // from before the act. Afterwards the block must grant exactly four credits and ask for nothing, and A, B and
+  // later traffic must be bit-exact with every credit back.
+  task automatic core_reset_requests(region_t regions [$]);
+    localparam int TRIALS = 44;
+    logic [191:0] first;
+    logic [191:0] second;
+    int requests_before;
+    int errors_before;
+    int owed_trials;
+    int dropped_trials;
+    int ignored_trials;
+    int late_trials;
+    int exact_trials;
+    real width;
+    real dropped_latest;
+    realtime fall_time;
+
+    errors_before = errors;
+    l1.latency_low = 3;
+    l1.latency_high = 3;
+    force_ready = 1;
+    owed_trials = 0;
+    dropped_trials = 0;
+    ignored_trials = 0;
+    late_trials = 0;
+    exact_trials = 0;
+    dropped_latest = 0.0;
+
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      txd_wait::quiet(20);
+      ring.write_register(8'h40, 32'h1);
+      first = txd_bench::quad_grid(1, 8 * random_below(64) + random_below(6), 8 * random_below(64) + random_below(6),
+                                   1);
+      second = txd_bench::quad_grid(2, 8 * random_below(32) + random_below(6), 8 * random_below(32) + random_below(6),
+                                    1);
+      width = trial % 2 == 0 ? core_reset_shortest : core_reset_shortest + 2.0 * random_real();
+
+      // PULSE
+      requests_before = group_requests + header_requests;
+      l1.requests_dropped = 0;
+      l1.credits_ignored = 0;
+      send_quad(first, 0);
+      send_quad(second, 0);
+      while (group_requests + header_requests == requests_before) begin
+        @(clk_edge);
+      end
+      repeat (trial) @(posedge clk);
+      fork
+        core_reset_pulse(width);
+        begin
+          @(posedge clk);
+          source_queue.delete();
+          source_tags.delete();
+        end
+      join
+      fall_time = reset_window[CORE_PIN].fall;
+
+      // CREDITS
+      repeat (64) @(posedge clk);
+      if (l1.credit_pulses != 4 || l1.credits != 4 || group_requests + header_requests != 0) begin
+        fail($sformatf("rst_n of %0.2f ns during L1 requests: %0d credit pulses, %0d held, %0d requests after the reset",
+                       width, l1.credit_pulses, l1.credits, group_requests + header_requests));
+      end
+      if (l1.group_beats_at_reset > 0) owed_trials++;
+      if (l1.requests_dropped > 0) dropped_trials++;
+      if (l1.credits_ignored > 0) ignored_trials++;
+      if (width == core_reset_shortest) exact_trials++;
+      if (l1.requests_dropped > 0 && l1.last_dropped_time - fall_time > dropped_latest) begin
+        dropped_latest = l1.last_dropped_time - fall_time;
+      end
+      if (l1.requests_dropped > 0 && l1.last_dropped_time - fall_time > 4.0 * ring_period) late_trials++;
+      $display("rst_n of %0.2f ns, %0d cycles after the first request: %0d group beats owed, %0d requests and %0d credits dropped, the last request %0.2f ns after the fall",
+               width, trial, l1.group_beats_at_reset, l1.requests_dropped, l1.credits_ignored,
+               l1.requests_dropped > 0 ? l1.last_dropped_time - fall_time : 0.0);
+
+      // TRAFFIC
+      set_surface(1, 1, 512, 512);
+      set_surface(2, 2, 256, 256);
+      send_quad(first, 0);
+      send_quad(second, 0);
+      for (int q = 0; q < 4; q++) begin
+        send_quad(txd_bench::quad_any(regions), 0);
+      end
+      txd_wait::quiet(20);
+      if (l1.credits != 4 || beats_outstanding != 0) begin
+        fail($sformatf("rst_n of %0.2f ns during L1 requests: the L1 holds %0d credits and owes %0d beats with the block idle",
+                       width, l1.credits, beats_outstanding));
+      end
+    end
+
+    // B's header request must come within a cycle of the earliest act (13 ns), or the sweep missed the case. A
+    // request later than 16 ns comes only where the act is late, which depends on the ring phase at the fall.
+    $display("rst_n during L1 requests: %0d pulses, %0d of exactly %0.0f ns; group beats owed at %0d falls, requests dropped in %0d (the last %0.2f ns after the fall, later than 16 ns in %0d), credits dropped in %0d",
+             TRIALS, exact_trials, core_reset_shortest, owed_trials, dropped_trials, dropped_latest, late_trials,
+             ignored_trials);
+    if (owed_trials == 0 || dropped_trials == 0 || ignored_trials == 0 || dropped_latest < 12.0) begin
+      fail("bench: rst_n during L1 requests met no owed group beats, no dropped credit or no request up to the act");
+    end
+    $display("rst_n during L1 requests: %0d mismatches", errors - errors_before);
     l1.latency_low = 5;
     l1.latency_high = 30;
   endtask
@@ -2266,6 +2375,7 @@ module txd_tb;
     realtime times [$];
     realtime fall_time;
     realtime rise_time;
+    real width;
     realtime ready_fell;
     realtime ready_rose;
     realtime taken_time;
@@ -2335,7 +2445,15 @@ module txd_tb;
           @(ring_edge);
           fall_time = clear_of_edges($realtime + ring_period + real'(phase) * ring_period / 4.0
                                      + real'(phase + 1) * clk_period / 5.0);
-          rise_time = clear_of_edges(fall_time + 16.0 + 8.0 * random_real());
+          // rst_n is held for exactly its shortest width in half of the pulses, so the rise keeps the fall's phase
+          if (pin == RING_PIN) begin
+            width = 16.0 + 8.0 * random_real();
+          end else if (first % 2 == 1) begin
+            width = core_reset_shortest;
+          end else begin
+            width = core_reset_shortest + 4.0 * random_real();
+          end
+          rise_time = clear_of_edges(fall_time + width);
           fork
             begin
               #(fall_time - $realtime);
@@ -2574,11 +2692,12 @@ module txd_tb;
     probe(regions[1]);
   endtask
 
-  // rst_n alone and then ring_rst_n alone, each low for exactly four ring_clk cycles (16 ns), the shortest width
-  // allowed, while a descriptor write waits for a fill, after an odd and after an even number of accesses. The
-  // last writes before it (a descriptor and a counter clear) and the waiting write must not be performed again: after
-  // rst_n every descriptor reads 0, after ring_rst_n the waiting write is dropped, and QUAD_COUNT is judged against
-  // the quads returned since its clear. A write is sent one frame a cycle from inside each reset until one is taken.
+  // rst_n alone for exactly six ring_clk cycles (24 ns) and then ring_rst_n alone for exactly four (16 ns), the
+  // shortest widths allowed, while a descriptor write waits for a fill, after an odd and after an even number of
+  // accesses. The last writes before it (a descriptor and a counter clear) and the waiting write must not be
+  // performed again: after rst_n every descriptor reads 0, after ring_rst_n the waiting write is dropped, and
+  // QUAD_COUNT is judged against the quads returned since its clear. A write is sent one frame a cycle from inside
+  // each reset until one is taken.
   task automatic short_resets(region_t regions [$]);
     logic [47:0] reply;
     logic [31:0] value;
@@ -2589,10 +2708,12 @@ module txd_tb;
     int odd;
     int accesses;
     string name;
+    real width;
     int errors_before;
 
     for (int r = 0; r < 4; r++) begin
       core = r < 2;
+      width = core ? core_reset_shortest : 4.0 * ring_period;
       odd = r % 2;
       errors_before = errors;
       txd_wait::quiet(20);
@@ -2628,7 +2749,7 @@ module txd_tb;
       write_stays_waiting = !core;
       fork
         if (core) begin
-          core_reset_pulse(int'(4.0 * ring_period / clk_period));
+          core_reset_pulse(core_reset_shortest);
         end else begin
           ring_reset_pulse(4);
         end
@@ -2648,14 +2769,14 @@ module txd_tb;
       l1.pause_percent = 0;
       ring.poll_to_end(status, value);
       name = core ? "rst_n" : "ring_rst_n";
-      $display("%s low for 16 ns after %0d accesses, with a write waiting: first frame taken %0d ring cycles after the rise",
-               name, accesses, answer_edge - (core ? core_reset_rise_edge : ring_reset_rise_edge) - 1);
+      $display("%s low for %0.0f ns after %0d accesses, with a write waiting: first frame taken %0d ring cycles after the rise",
+               name, width, accesses, answer_edge - (core ? core_reset_rise_edge : ring_reset_rise_edge) - 1);
       txd_wait::quiet(20);
       for (int a = 8'h30; a < 8'h33; a++) begin
         ring.read_register(8'(a), value);
       end
       ring.read_register(8'h48, value);
-      $display("%s low for 16 ns: %0d mismatches", name, errors - errors_before);
+      $display("%s low for %0.0f ns: %0d mismatches", name, width, errors - errors_before);
       if (core) begin
         set_surface(10, 1, 512, 512);
         set_surface(11, 2, 256, 256);
@@ -3815,7 +3936,7 @@ module txd_tb;
     // a core reset in mid-traffic; the surfaces are written again before traffic resumes
     traffic_on = 0;
     fork
-      core_reset_pulse(48);
+      core_reset_pulse(48.0);
       begin
         @(posedge clk);
         source_queue.delete();
