@@ -149,13 +149,13 @@ module txd_tb_l1 (
 
       // REQUEST
       transfer = (l1_req_valid === 1'b1) && l1_req_ready;
-      if (request_held && l1_req_valid !== 1'b1) begin
+      if (reset_acted && request_held && l1_req_valid !== 1'b1) begin
         fail("l1_req_valid fell before its transfer");
       end
-      if (request_held && l1_req_valid === 1'b1 && l1_req_data !== request_data_held) begin
+      if (reset_acted && request_held && l1_req_valid === 1'b1 && l1_req_data !== request_data_held) begin
         fail("l1_req_data changed while valid and not ready");
       end
-      if (l1_req_valid === 1'b1 && $isunknown(l1_req_data)) begin
+      if (reset_acted && l1_req_valid === 1'b1 && $isunknown(l1_req_data)) begin
         fail("l1_req_data is unknown while valid");
       end
       request_held = (l1_req_valid === 1'b1) && !l1_req_ready;

@@ -369,14 +369,14 @@ module txd_tb_quads (
     if (quad_out_valid === 1'b1 && board.size() > 0 && board[0].first_valid_cycle < 0) begin
       board[0].first_valid_cycle = cycle;
     end
-    if (out_held && core_state == 0) begin
+    // Outputs before the first reset has acted come from an unknown start and are not judged.
+    if (reset_acted && out_held && core_state == 0) begin
       if (quad_out_valid !== 1'b1) begin
         fail("quad_out_valid fell before its transfer");
       end else if (quad_out_texel !== out_held_texel) begin
         fail("quad_out_texel changed while valid and not ready");
       end
     end
-    // Outputs before the first reset has acted come from an unknown start and are not judged.
     returned = reset_acted && quad_out_valid === 1'b1 && quad_out_ready;
     if (returned) begin
       if (board.size() == 0) begin
