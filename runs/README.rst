@@ -84,11 +84,15 @@ Records
   of kept slots and their faults (23 and 26), mutant draws 6 to 8 with their survivors and the
   tests that answer them, and the checks of the merged bench.
 
+- ``route_10.rst``: the RTL repair of the reset order and the write hold, the layout ``route-10`` built from it,
+  and its partial sign-off runs.
+
 ``placed.png`` is drawn by ``make picture`` from the placed DEF of ``route-7``, which ``route-9`` shares, and
-``routed.png`` by ``make picture-routed`` from the final DEF of ``route-9``.
+``routed.png`` by ``make picture-routed`` from the final DEF of ``route-10``.
 
 The RTL was first frozen at commit ``b39534a``, and runs ``route-1`` to ``route-4-clock`` were built from it. A second
 reading of the plan then showed that quads with no bank conflict could take four passes, against the hit latency and
 rate that the requirements give, and that a descriptor write left its surface's old groups resident. The RTL changed
 for both at commit ``038807b``, which is the RTL of ``synth-windows`` and of every run from ``route-4`` on. Commit
-``aa2f819`` changed only the duplicate tag assertion, and synthesis gives the same netlist from it.
+``aa2f819`` changed only the duplicate tag assertion, and synthesis gives the same netlist from it. Commit
+``694700d`` changed the RTL for the reset order and the write hold, and ``route-10`` is built from it.

@@ -16,3 +16,4 @@ route-7,GDS,17.1,0.0,10.1,39,0,18813,49.5,82619,route_7.rst
 route-8-hold-cells,GDS,10.8,0.0,9.3,37,0,18711,49.2,81566,route_8_hold_cells.rst
 route-8-grt-margin,GDS,17.2,0.0,5.0,39,0,18705,49.2,81478,route_8_hold_cells.rst
 route-9,GDS,17.1,0.0,5.2,39,0,18592,48.9,79847,route_9.rst
+route-10,GDS,14.9,0.0,5.5,62,0,18572,48.8,79552,route_10.rst
