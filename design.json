@@ -64,6 +64,6 @@
   "macros": ["fakeram_256x64"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/txd_func.sdc"]},
-  "goal": {"figure": "bench_quads_per_cycle", "claimed": 0.865},
+  "goal": {"figure": "bench_quads_per_cycle", "claimed": 0.864},
   "lineage": {"kind": "own", "documents": []}
 }
