@@ -710,7 +710,164 @@ module txd_tb;
     check_spacing(32, "random bank conflicts");
     $display("random bank conflicts: %0d of one bank cycle, %0d of two, %0d of three, %0d of four", by_cycles[1],
              by_cycles[2], by_cycles[3], by_cycles[4]);
+    single_row_conflicts();
     check_counters();
+  endtask
+
+  // CONFLICT_COUNT, which must be read done
+  task automatic read_conflict_count(string name, output logic [31:0] value);
+    logic [1:0] status;
+    ring.access(2'd0, 8'h4B, $urandom, status, value);
+    if (status != 2'd3) begin
+      fail($sformatf("%s: CONFLICT_COUNT read with status %0d", name, status));
+    end
+  endtask
+
+  // Pixel target's footprint is one texel row, clamped at the bottom edge, with t00 on bank 0, 1, 4 or 5, so it reads
+  // nothing from the bank two above. Pixel other reads that bank at another word. Variant 1 adds a third word there
+  // through a third pixel, and variant 2 moves target off the edge, so that its t01 reads that bank at t00's word.
+  // The remaining pixels copy other.
+  function automatic logic [191:0] single_row_quad(int target, int bank, int variant, output int other);
+    logic [191:0] pixels;
+    int surface;
+    int bottom;
+    int x;
+    int y;
+    int row;
+    int third;
+    int shift;
+
+    surface = (bank < 4) ? 7 : 8;
+    bottom = (bank < 4) ? 60 : 58;
+    other = (target + 1 + bank % 3) % 4;
+    third = (other + 1) % 4 == target ? (other + 2) % 4 : (other + 1) % 4;
+    shift = random_below(2);
+    if (variant == 2) begin
+      y = bottom - 4 - 4 * shift;
+      row = bottom - 7 + 4 * shift;
+    end else begin
+      y = bottom + random_below(3);
+      row = bottom - 3 - 4 * shift;
+    end
+    x = 16 + 4 * random_below(5) + 2 * (bank % 2) + random_below(2);
+    pixels[48 * target +: 48] = pixel(surface, x, y, $urandom, $urandom);
+    x = 16 + 4 * random_below(5) + 2 * (bank % 2) + random_below(2);
+    for (int p = 0; p < 4; p++) begin
+      if (p != target) begin
+        pixels[48 * p +: 48] = pixel(surface, x, row, $urandom, $urandom);
+      end
+    end
+    if (variant == 1) begin
+      pixels[48 * third +: 48] = pixel(surface, x ^ 4, row, $urandom, $urandom);
+    end
+    return pixels;
+  endfunction
+
+  // bank cycles of the quad if pixel target also read bank b | 2 at its t00's word
+  function automatic int with_row_bit_set(logic [191:0] pixels, int target);
+    logic [3:0] surface [16];
+    int x [16];
+    int y [16];
+    txd_ref::quad_texels(txd_bench::committed_descriptors(), pixels, surface, x, y);
+    x[4 * target + 2] = x[4 * target];
+    y[4 * target + 2] = y[4 * target] | 1;
+    return txd_ref::bank_cycles_of(surface, x, y, 16'hFFFF);
+  endfunction
+
+  // A wrong bit 1 in a clamped pixel's t00 bank would make it wait on the bank two above as well. Its texels stay
+  // right and only the quad's bank cycles grow, so each case is timed alone and counted through CONFLICT_COUNT.
+  task automatic single_row_conflicts();
+    region_t regions [$];
+    logic [191:0] pixels;
+    logic [191:0] cases [$];
+    schedule_t schedule;
+    logic [3:0] surface [16];
+    int x [16];
+    int y [16];
+    int banks [4];
+    int other;
+    int cycles;
+    int latency;
+    int base_latency;
+    int extra;
+    int by_cycles [5];
+    string name;
+    logic [31:0] conflicts_before;
+    logic [31:0] conflicts_now;
+
+    // height 61 puts the bottom row on banks 0 and 1, height 59 on banks 4 and 5
+    add_surface(7, 64, 61, 0, 0);
+    add_surface(8, 64, 59, 0, 0);
+    regions.push_back(txd_bench::group_region(7, 2, 6, 4, 2));
+    regions.push_back(txd_bench::group_region(8, 2, 6, 4, 2));
+    make_resident(regions);
+    banks = '{0, 1, 4, 5};
+
+    // one bank cycle alone, for the latency of a hit
+    pixels = txd_bench::quad_grid(7, 18, 50, 1);
+    schedule = txd_ref::schedule_of(txd_bench::committed_descriptors(), pixels);
+    if (schedule.bank_cycles != 1) begin
+      fail("bench: the single-row reference quad does not take one bank cycle");
+    end
+    txd_wait::quiet(20);
+    send_quad(pixels, 33);
+    txd_wait::drained(1000);
+    base_latency = int'(quads.history[$].first_valid_cycle - quads.history[$].accept_cycle) - 1;
+
+    // each case alone
+    for (int k = 0; k < 5; k++) by_cycles[k] = 0;
+    read_conflict_count("single-row conflicts", conflicts_before);
+    for (int target = 0; target < 4; target++) begin
+      foreach (banks[i]) begin
+        for (int variant = 0; variant < 3; variant++) begin
+          pixels = single_row_quad(target, banks[i], variant, other);
+          name = $sformatf("single-row conflicts, pixel %0d t00 on bank %0d, pixel %0d on bank %0d, variant %0d",
+                           target, banks[i], other, banks[i] | 2, variant);
+          schedule = txd_ref::schedule_of(txd_bench::committed_descriptors(), pixels);
+          cycles = int'(schedule.bank_cycles);
+          txd_ref::quad_texels(txd_bench::committed_descriptors(), pixels, surface, x, y);
+          if (((y[4 * target] & 3) << 1 | (x[4 * target] >> 1) & 1) != banks[i]
+              || (variant != 2) != (y[4 * target + 2] == y[4 * target])
+              || (with_row_bit_set(pixels, target) > cycles) != (variant != 2)) begin
+            fail($sformatf("bench: %s is not the case intended (%h)", name, pixels));
+          end
+          by_cycles[cycles]++;
+          cases.push_back(pixels);
+
+          repeat (8) @(posedge clk);
+          send_quad(pixels, 33);
+          txd_wait::drained(1000);
+          latency = int'(quads.history[$].first_valid_cycle - quads.history[$].accept_cycle) - 1;
+          if (latency != base_latency + cycles - 1) begin
+            fail($sformatf("%s: %0d cycles from accept to output, not %0d (a hit of %0d and %0d extra bank cycles)",
+                           name, latency, base_latency + cycles - 1, base_latency, cycles - 1));
+          end
+          read_conflict_count(name, conflicts_now);
+          if (conflicts_now - conflicts_before != 32'(cycles - 1)) begin
+            fail($sformatf("%s: CONFLICT_COUNT rose by %0d, the model gives %0d extra bank cycles", name,
+                           conflicts_now - conflicts_before, cycles - 1));
+          end
+          conflicts_before = conflicts_now;
+        end
+      end
+    end
+    $display("single-row conflicts: %0d quads alone, %0d of one bank cycle, %0d of two, %0d of three, hit latency %0d",
+             cases.size(), by_cycles[1], by_cycles[2], by_cycles[3], base_latency);
+
+    // the same quads back to back
+    extra = 0;
+    foreach (cases[i]) begin
+      schedule = txd_ref::schedule_of(txd_bench::committed_descriptors(), cases[i]);
+      extra += int'(schedule.bank_cycles) - 1;
+      send_quad(cases[i], 34);
+    end
+    txd_wait::drained(10000);
+    check_spacing(34, "single-row conflicts back to back");
+    read_conflict_count("single-row conflicts back to back", conflicts_now);
+    if (conflicts_now - conflicts_before != 32'(extra)) begin
+      fail($sformatf("single-row conflicts back to back: CONFLICT_COUNT rose by %0d, the model gives %0d",
+                     conflicts_now - conflicts_before, extra));
+    end
   endtask
 
   // a random walk over large surfaces, with jumps, so that most quads miss one to four groups
