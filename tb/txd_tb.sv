@@ -726,7 +726,7 @@ module txd_tb;
   // Pixel target's footprint is one texel row, clamped at the bottom edge, with t00 on bank 0, 1, 4 or 5, so it reads
   // nothing from the bank two above. Pixel other reads that bank at another word. Variant 1 adds a third word there
   // through a third pixel, and variant 2 moves target off the edge, so that its t01 reads that bank at t00's word.
-  // The remaining pixels copy other.
+  // The remaining pixels copy other. Target's t10 shares t00's word in variant 0, and lies on bank ^ 1 in variant 1.
   function automatic logic [191:0] single_row_quad(int target, int bank, int variant, output int other);
     logic [191:0] pixels;
     int surface;
@@ -749,7 +749,7 @@ module txd_tb;
       y = bottom + random_below(3);
       row = bottom - 3 - 4 * shift;
     end
-    x = 16 + 4 * random_below(5) + 2 * (bank % 2) + random_below(2);
+    x = 16 + 4 * random_below(5) + 2 * (bank % 2) + ((variant == 2) ? random_below(2) : variant);
     pixels[48 * target +: 48] = pixel(surface, x, y, $urandom, $urandom);
     x = 16 + 4 * random_below(5) + 2 * (bank % 2) + random_below(2);
     for (int p = 0; p < 4; p++) begin
