@@ -86,6 +86,8 @@ Records
 
 - ``route_10.rst``: the RTL repair of the reset order and the write hold, the layout ``route-10`` built from it,
   and its partial sign-off runs.
+- ``signoff_12.rst``: ``route-10`` rebuilt on a new machine, the whole run that recorded its figures, the test that
+  catches mutant 28, the release run and the project's checks on it.
 
 ``placed.png`` is drawn by ``make picture`` from the placed DEF of ``route-7``, which ``route-9`` shares, and
 ``routed.png`` by ``make picture-routed`` from the final DEF of ``route-10``.
