@@ -242,8 +242,9 @@ from a scratch count on the routed database:
      - 5,927
      - 3,155
 
-Figures of run ``route-9`` (``runs/route_9.rst``), the signed-off layout, from the flow's extracted parasitics, with
-the arrival at a pin taken midway between its early and late arrival:
+Figures of run ``route-9`` (``runs/route_9.rst``), the layout before the RTL repair of commit 694700d, from the
+flow's extracted parasitics, with the arrival at a pin taken midway between its early and late arrival. The table
+was not redone for ``route-10``, whose ``clk`` skew at SS is 28.7 ps in sign-off (``runs/route_10.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +279,8 @@ of ``route-9`` (flow SPEF, midpoint arrivals) finds two small groups at the ends
 through bus on one leaf buffer in the south row, east of the centre, arrive first (from 245.6 ps at SS), and the tag
 registers of entry 13, behind one clock gate in the north-west, last (up to 273.1 ps). Without its 20 outermost
 registers the spread is 24.0 ps. Sign-off measured 11.5 ps of skew at the port registers of ``clk`` at SS, against
-its limit of 50 ps, on ``route-7`` (``runs/signoff_2.rst``) and on ``route-9`` (``runs/signoff_5.rst``).
+its limit of 50 ps, on ``route-7`` (``runs/signoff_2.rst``) and on ``route-9`` (``runs/signoff_5.rst``), and 12.5 ps
+on ``route-10`` (``release11``, ``runs/signoff_12.rst``).
 
 Power grid
 ----------
@@ -362,7 +364,9 @@ and below the lowest VDD strap of M8 (y = 12.2 um), so its current reaches the m
 it is a delay buffer of the SRAM clock branch at the pins of bank 2. The drop was not judged with the array moved
 against the block. A chip that cannot centre its array on the block must run ``ir`` with its own bump map.
 
-On the new outline, with the map written for it, the signed-off layout ``route-9`` drops 1.63% (11.4 mV) on VDD, at
+On the new outline, with the map written for it, the signed-off layout ``route-10`` drops 1.66% (11.6 mV) on VDD, at a
+hold buffer in the south row, and 1.74% (12.2 mV) on VSS, at an input buffer in the south row (run ``release11``,
+``runs/signoff_12.rst``). ``route-9`` dropped 1.63% (11.4 mV) on VDD, at
 the pins of SRAM bank 7, and 1.69% (11.8 mV) on VSS, at an input buffer in the south row (run ``full10``,
 ``runs/signoff_5.rst``). ``route-7``, with 2,772 more hold buffers, dropped 1.71% (12.0 mV) and 1.77% (12.4 mV), both
 in the south row below the header cache (``runs/signoff_2.rst``).

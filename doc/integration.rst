@@ -56,9 +56,9 @@ Clocks and resets
 Timing margins
 --------------
 
-The release run ``release6`` on ``route-9`` (``runs/signoff_7.rst``) gives these margins, each the worst over the
-three modes. The release runs ``release9`` and ``release10`` on the same layout gave the same setup and port hold
-slack (``runs/signoff_11.rst``):
+The release run ``release11`` on ``route-10`` (``runs/signoff_12.rst``) gives the first two margins, each the worst
+over the three modes. The third is the worst register-to-register hold path at FF in OpenSTA, with the same database,
+parasitics and constraints as the run's fast corner, where the run's own report lists port paths only:
 
 .. list-table::
    :header-rows: 1
@@ -68,13 +68,13 @@ slack (``runs/signoff_11.rst``):
      - slack
    * - inside the block, setup (crossbar tap to horizontal filter step)
      - SS
-     - +22.8 ps
+     - +21.7 ps
    * - input port to register, hold (``lsu_in_data`` to the through bus's first stage)
      - FF
-     - +6.5 ps
+     - +4.0 ps
    * - register to register, hold
      - FF
-     - +9.2 ps
+     - +9.0 ps
 
 A top that times the block flat, with ``txd.v`` and ``txd.spef``, can see hold inside the block a few picoseconds
 worse than the block's own run does, because the slew and variation of its clock at ``clk`` differ from those of the

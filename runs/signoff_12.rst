@@ -147,6 +147,14 @@ Project checks
    * - routed netlist against the RTL
      - equivalent, with ``scan_en`` held at 0
 
+Hold inside the block
+---------------------
+
+The run's hold report at FF lists only port paths, from 4.0 ps (``lsu_in_data[159]`` to the through bus) up. A
+scratch OpenSTA session on the run's database, FF parasitics and functional constraints, with propagated clocks and
+on-chip variation, gave the same 3.98 ps for that path and 9.02 ps for the worst path between registers
+(``u_scheduler.s_gy1[36]``). ``doc/integration.rst`` gives these margins to the chip.
+
 What was not run
 ----------------
 
