@@ -69,7 +69,7 @@ Records
   2,368 buffers fewer; the layout signed off since.
 - ``signoff_5.rst``: the whole sign-off and the release run on ``route-9``, its DRC draws, and the project's checks
   on it.
-- ``handoff.rst``: the hand-off package written from ``route-9``, with its manifest.
+- ``handoff.rst``: the hand-off package written from ``route-10``, with its manifest.
 - ``signoff_6.rst``: ``make signoff`` and the release run in a clean checkout of the bench with the new victim
   pairs, on ``route-9`` rebuilt bit for bit.
 - ``signoff_7.rst``: the release run on ``route-9`` with the victim pairs from slot 8 and their four faults, and the
