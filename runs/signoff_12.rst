@@ -155,8 +155,38 @@ scratch OpenSTA session on the run's database, FF parasitics and functional cons
 on-chip variation, gave the same 3.98 ps for that path and 9.02 ps for the worst path between registers
 (``u_scheduler.s_gy1[36]``). ``doc/integration.rst`` gives these margins to the chip.
 
+DRC draws
+---------
+
+The release run's DRC check ran the deck on its default draw of 84 of the die's 416 windows. Seeds 1 to 16 then ran
+on the same GDS, four at a time, each as ``signoff run signoff/txd.toml -j3 --only drc --seed N --out
+build/sig/drc10_seedN``, in 15 to 19 minutes a seed. Every draw passed its 3 items with no violation, and 44,456 to
+49,083 markers lay in the 12 or 13 rules that stock blocks break too.
+
+A scratch script, not committed, placed each window on the 26 x 16 grid by the centre of the box around its shapes
+smaller than 2 um, as in ``runs/signoff_10.rst``. Each draw gives 84 distinct windows, and the 17 draws together
+cover about 304. The windows never drawn lie mostly over the SRAM columns, in the south strip and in the outermost
+columns. The map has north at the top (``#`` drawn, ``.`` never drawn)::
+
+    #.#######################.
+    ..#######################.
+    ..#######################.
+    ################..########
+    .#######.#######....#.###.
+    .#####....#######.########
+    .#####.#..######...#######
+    #######..####.###..#######
+    #####.#...######..#.#####.
+    ######...######.#.#######.
+    ######....######...#####..
+    .#####..#########.#.####..
+    #########.########.######.
+    #..#....########..........
+    .#...#..##########........
+    ...##..##.#########.......
+
 What was not run
 ----------------
 
-- DRC ran on the default draw of 84 of the 416 windows. No other draw has been run on ``route-10``.
+- DRC never ran on about 112 of the 416 windows (above).
 - Paths through the SRAMs rest on the macro's typical-only model with its derate, as on every earlier layout.
